@@ -1,0 +1,157 @@
+Macaque-ISV interface
+=====================
+
+Ports
+-----
+
+Every output comes from a flop and every data input goes into one, except the
+two handshake inputs ``out_ready`` and ``rr_ack`` (with ``rr_ack_tag``), which
+act in the cycle they arrive.
+
+==================  =====  =====  =========  ================================================
+Port                Dir    Width  Clock      Meaning
+==================  =====  =====  =========  ================================================
+clk                 in     1                 core clock, 800 MHz
+rst_n               in     1      async      core reset, active low
+in_valid            in     1      clk        ingress beat valid
+in_ready            out    1      clk        ingress can take a beat (a flop)
+in_data             in     512    clk        message bytes, byte 0 on bits 7:0
+in_len              in     7      clk        length in bytes, 1 to 64 are valid
+in_session          in     7      clk        session number
+in_seq              in     32     clk        sequence number
+in_posdup           in     1      clk        possible-duplicate flag
+out_valid           out    1      clk        egress beat valid
+out_ready           in     1      clk        egress sink can take a beat
+out_data            out    512    clk        message bytes
+out_len             out    7      clk        length in bytes
+out_session         out    7      clk        session number
+out_seq             out    32     clk        sequence number
+rr_req              out    1      clk        resend request presented
+rr_tag              out    5      clk        tag of the request
+rr_session          out    7      clk        session of the request
+rr_seq              out    32     clk        first missing number
+rr_last             out    32     clk        last missing number
+rr_ack              in     1      clk        acknowledge
+rr_ack_tag          in     5      clk        tag being acknowledged
+pclk                in     1                 APB clock, 200 MHz
+presetn             in     1      async      APB reset, active low
+apb_psel            in     1      pclk
+apb_penable         in     1      pclk
+apb_pwrite          in     1      pclk
+apb_paddr           in     12     pclk       byte address
+apb_pwdata          in     32     pclk
+apb_prdata          out    32     pclk
+apb_pready          out    1      pclk       always high: every access takes two cycles
+apb_pslverr         out    1      pclk
+apb_irq             out    1      pclk       an event is waiting and IRQ_ENABLE is set
+scan_en             in     1                 scan shift enable
+test_mode           in     1                 test mode, holds both resets inactive
+scan_in             in     16                scan chain inputs
+scan_out            out    16                scan chain outputs (tied low in the RTL)
+==================  =====  =====  =========  ================================================
+
+Handshakes
+~~~~~~~~~~
+
+An ingress beat transfers on a rising ``clk`` edge where ``in_valid`` and
+``in_ready`` are both high. An egress beat transfers where ``out_valid`` and
+``out_ready`` are both high; ``out_valid`` and the fields hold until then. A
+resend request is presented while ``rr_req`` is high; it completes on the edge
+where ``rr_ack`` is high and ``rr_ack_tag`` equals ``rr_tag``, and ``rr_req`` is
+low in the next cycle. An acknowledge in any other cycle, or with another tag,
+changes nothing but the ack-error counter. The fields ``rr_tag``,
+``rr_session``, ``rr_seq`` and ``rr_last`` hold while ``rr_req`` is high.
+
+Registers
+---------
+
+APB accesses take two cycles and never wait. Registers marked core live in the
+core clock domain and are reached through commands. An access to a core
+register or to CMD while the core is in reset, or a write to CMD while
+STATUS.busy is set, ends with ``apb_pslverr`` and changes nothing. Unused
+addresses read 0 and ignore writes without an error.
+
+=======  ============  ======  ======================================================
+Offset   Name          Access  Fields
+=======  ============  ======  ======================================================
+0x000    ID            R       0x4953_5601
+0x004    STATUS        R       [0] core_ready: the core is out of reset;
+                               [1] busy: a command is in progress;
+                               [2] cmd_error: the last command was cut by a core reset;
+                               [3] event_pending: the event FIFO is not empty
+0x008    IRQ_ENABLE    RW      [0] drives ``apb_irq`` with STATUS.event_pending
+0x010    CMD           W       [2:0] opcode (below); a write starts the command
+0x014    CMD_SESSION   RW      [6:0] session; [8] enable, for SETUP
+0x018    CMD_SEQ       RW      [31:0] first expected number, for SETUP
+0x020    RESULT0       R       first result word of the last command
+0x024    RESULT1       R       second result word of the last command
+0x040-   COUNTER0-15   R       counter snapshot, one word each (0x040 + 4 x index)
+0x07C
+=======  ============  ======  ======================================================
+
+Commands
+~~~~~~~~
+
+======  ==========  =====================================================================
+Code    Name        Effect
+======  ==========  =====================================================================
+1       SETUP       session CMD_SESSION gets expected number CMD_SEQ and the enable bit
+                    CMD_SESSION[8]; its window, requests, held slots, stash and ring
+                    words are cleared. It takes effect in pipeline order: messages
+                    accepted before it finish under the old state
+2       STATUS      RESULT0 = expected number of session CMD_SESSION; RESULT1 = [7:0]
+                    occupancy by position 1 to 8, [16:8] requested by position 0 to 8,
+                    [24] enabled, [25] waiting, [26] redo
+3       SNAPSHOT    COUNTER0 to COUNTER15 take the counters' values of one core cycle
+4       POP_EVENT   RESULT0 = sequence number of the oldest event, RESULT1 = [31] valid,
+                    [10:8] code, [6:0] session; the event leaves the FIFO. With the FIFO
+                    empty, RESULT1[31] is 0
+======  ==========  =====================================================================
+
+A command is written to CMD, STATUS.busy rises in the same APB access and
+falls when the core has finished and RESULT0 and RESULT1 hold its result.
+
+Counters
+~~~~~~~~
+
+All counters are 32 bits and wrap. They count in the core clock domain and are
+read only through SNAPSHOT. A counter update in the cycle of a snapshot is
+either in it or not; the order is free.
+
+=====  ===================  ============================================
+Index  Name                 Counts
+=====  ===================  ============================================
+0      accepted             messages accepted in order (d = 0)
+1      held                 messages held
+2      released             held messages released
+3      drop_invalid         disabled session or bad length
+4      drop_early_dup       window slot already full
+5      drop_no_slot         no free hold slot
+6      drop_beyond          beyond the window
+7      drop_far             far beyond the window
+8      posdup_match         possible duplicates whose digest matched
+9      posdup_mismatch      possible duplicates whose digest differed
+10     stale                stale messages
+11     requests             resend requests made (entries allocated)
+12     ack_errors           acknowledges ignored
+13     event_overflow       events lost to a full event FIFO
+14     egress               beats transferred at the egress port
+15     setups               SETUP commands performed
+=====  ===================  ============================================
+
+Events
+~~~~~~
+
+The core keeps a 16-entry event FIFO. An event is written for a beyond drop
+(code 1), a digest mismatch (code 2), a stale message (code 3) and a far drop
+(code 4). An event that finds the FIFO full is lost and counted.
+
+Resets
+------
+
+While ``rst_n`` is low, ``in_ready``, ``out_valid`` and ``rr_req`` are low, the
+core state is cleared (every session disabled, every hold slot free, every
+entry free, counters and event FIFO empty), and STATUS.core_ready reads 0.
+A command in progress when the core enters reset ends with STATUS.cmd_error
+set. While ``presetn`` is low the core keeps running; a command that the core
+has started completes in the core, and its result is not reported.
