@@ -27,6 +27,123 @@ workload figures                  ``messages_per_kcycle``,
                                   ``inorder_latency_cycles``
 ================================  =========================================
 
+Units
+-----
+
+=================  ============================================================
+Unit               Job
+=================  ============================================================
+ingress            boundary registers, two-entry skid buffer, length and
+                   session checks
+session tracker    tracker RAM, window flops, the window-advance loop and its
+                   forwarding, classification of every message
+hold buffer        four hold macros, free-slot bitmap, length table, slot
+                   allocation, slot-pointer RAM
+release engine     drains held messages in order when the window advances
+                   over them
+resend requester   ``RESEND_ENTRIES`` entries, gap requests, the request port
+                   and its acknowledge
+digest unit        CRC-32C of the merged stream, digest ring in four macros,
+                   duplicate check
+egress             merge of in-order and released messages, output skid,
+                   boundary registers
+host interface     APB slave, counters, session set-up, event FIFO and
+                   ``apb_irq``, clock-domain crossings
+=================  ============================================================
+
+SRAMs, clock gates and synchronizers are used only through wrappers.
+
+The two handshake inputs, ``out_ready`` and ``rr_ack``, act in the cycle they
+arrive. ``out_ready`` drives the clock-gate enables of the egress output
+register and its one-entry skid directly, and only the pipeline stall uses a
+registered copy of it. ``rr_ack`` and its tag compare go straight into the
+request flops, so ``rr_req`` is low in the cycle after the acknowledge.
+``in_ready`` is a flop, and the ingress stage keeps a two-entry skid buffer for
+the beats that arrive after it falls.
+
+Pipeline
+--------
+
+Cycles count from the edge that accepts a beat at the ingress port.
+
+=======  =======  ==============================================================
+Stage    Cycle    Work
+=======  =======  ==============================================================
+I        1        Ingress register. The session addresses the tracker RAM, the
+                  slot-pointer RAM and the window flops.
+T        2        Read data and forwarding, the difference d, classification,
+                  window advance, hold-slot allocation and the gap request
+                  decision.
+M        3        Merge of the in-order message from T or a released message
+                  read from the hold buffer. An early message from T writes
+                  the hold buffer and its slot pointer here.
+O        4        Egress register and ``out_valid``.
+D1-D3    4-6      CRC-32C of the merged message, in parallel with egress.
+D4       7        One digest-ring access (pair write or check read) and the
+                  tracker RAM write-back.
+D5       8        Digest compare, counters and events.
+=======  =======  ==============================================================
+
+An in-order message reaches ``out_valid`` in cycle 4, so it uses four of the
+nine cycles allowed. The other five are kept for register stages that the
+layout may need, for example on the 512-bit buses. The window-advance loop
+closes inside stage T in one cycle, so back-to-back messages of one session
+do not stall.
+
+Session set-ups, status reads and deferred requests enter the pipeline at
+stage I as transactions of their own, and each takes that cycle from ingress.
+A set-up takes two cycles, because it clears two words of the session in each
+digest macro and D4 makes one access to a macro in a cycle.
+
+The block takes one message a cycle, which is 800 million messages a second.
+We take one message in each minimum-size Ethernet frame as the worst case. Such
+a frame occupies 84 bytes (672 bits) of line time with its preamble and gap,
+so a 400GbE port delivers at most 400 Gb/s / 672 bits = 595 million messages a
+second. The margin of 34% pays for the cycles that transactions take from
+ingress.
+
+The wide stage registers are clock-gated in groups by their valid and stall
+signals, so the stall drives a few gate enables and not thousands of flop
+enables.
+
+Bypasses
+~~~~~~~~
+
+Every per-session field that stage I reads is forwarded from every in-flight
+writer of the same session, newest first. These are the only bypasses.
+
+==================  ===================  ======================================
+Field               Written in           Bypass
+==================  ===================  ======================================
+expected number     T, carried to the    one-hot mux in T over the copies in
+                    write-back in D4     T, M and D1 to D4, with the selects
+                                         computed in I
+window flops        T                    the T result merged into the read
+                                         data of I
+slot-pointer byte   M                    the T and M writes merged into the
+                                         read data of I
+digest stash        D4, known after D3   record of the last ``STASH_RECORD``
+                                         stash writes (session, digest)
+                                         searched in D4, used by released
+                                         messages too
+==================  ===================  ======================================
+
+The stash record must hold every stash write that can fall between a message's
+read in stage I and its own D4, including the released messages that pass
+while it waits in stage T. ``STASH_RECORD`` is **(to be filled in)** entries.
+
+Stalls
+~~~~~~
+
+These are the only stalls:
+
+* A release stalls stages I and T for one cycle for each released message.
+* A full egress skid stalls I, T and M.
+
+A message stalled in I reads the RAMs again every cycle. A message stalled in
+T keeps the state that it settled in its first cycle there, since only older
+messages move on while it waits.
+
 Message rules
 -------------
 
@@ -147,3 +264,395 @@ no request is presented, or with another tag, is ignored and counted. An
 entry frees when it is open and its session's expected number has passed its
 last number. A session set-up frees the session's waiting and open entries;
 a presented one completes its handshake first and frees then.
+
+Memories and state
+------------------
+
+================  ==========================  =====================================  ============================
+Store             Macro                       Organization                           Access
+================  ==========================  =====================================  ============================
+tracker RAM       ``fakeregfile_128x64``      one word per session, expected number  read in I, one masked write
+                  (1R1W, bit mask)            in [31:0] and digest stash in [63:32]  per message in D4
+slot-pointer RAM  ``fakeregfile_128x64``      one word per session, eight 8-bit      read in I, masked write of
+                                              hold-slot pointers indexed by window   one byte in M
+                                              slot (seq mod 8)
+hold buffer       4 x ``fakeram_256x128``     256 slots, one 512-bit slot per word   a hold write in M or a
+                  (single port)               across the four macros                 release read, never both in
+                                                                                     one cycle
+digest ring       4 x ``fakeram_256x64``      16 digests per session, two to a word  at most one access a cycle,
+                  (single port)               (see below)                            in D4
+window flops      flops                       per session: enable, occupancy,        read in I, written in T
+                                              requested, need, covered, redo and
+                                              waiting (52 bits)
+length table      flops                       256 x 6 bits, length - 1 of each held  written on hold, read on
+                                              message                                release
+free-slot bitmap  flops                       256 bits                               allocate in T, free on
+                                                                                     release and set-up
+================  ==========================  =====================================  ============================
+
+The ring word for pair j holds the digests of the numbers with seq mod 16 equal
+to 2j (bits 31:0) and 2j + 1 (bits 63:32). For a number seq we take
+j = (seq mod 16) >> 1, macro j mod 4 and address {session, j >> 2}, so each
+session owns eight words, two in each macro. The four macros hold
+4 x 256 words of two digests, which is 2,048 digests or 16 for each of the 128
+sessions.
+
+The 256 hold slots are shared by all sessions. Between them the sessions could
+use 1,024 window slots, so a few sessions with losses can fill the buffer, and
+the no-slot drop and its request handle that case.
+
+==========================  =====  ==============  ============
+Macro                       Count  Size (um)       Area (um2)
+==========================  =====  ==============  ============
+``fakeram_256x128``         4      16.72 x 84.0    5,618
+``fakeram_256x64``          4      16.72 x 42.0    2,809
+``fakeregfile_128x64``      2      8.36 x 33.6     562
+total                       10                     8,989
+==========================  =====  ==============  ============
+
+The kit ships no model of ``fakeregfile_128x64`` with the pins of its LEF, and
+its fakeram models OR each write into the old word. We therefore write our own
+behavioural models of all three macros.
+
+Digest stash
+~~~~~~~~~~~~
+
+The fakeram macros have no write mask, so a digest is never written alone.
+When an even-numbered message passes, its digest goes to the stash in the
+tracker RAM. When the odd message after it passes, the pair is written to the
+ring in one write. A check for the newest even message reads the stash, and
+every other check reads the ring word and takes its half. Each message makes
+at most one ring access and no read-modify-write.
+
+This keeps exactly the 16 digests that the check window E - 16 to E - 1 needs.
+If E is even, E - 1 is odd and its pair has been written, so the eight pairs
+from E - 16 to E - 1 are all in the ring. If E is odd, E - 1 is even and waits
+in the stash. The ring word of its pair has not been written yet, so it still
+holds E - 17 and E - 16, and with the seven pairs from E - 15 to E - 2 the ring
+holds E - 16 to E - 2. When E passes and its pair is written over that word,
+E - 16 leaves the window in the same step.
+
+A set-up clears the session's stash and its eight ring words, so a check
+behind the first number never matches an old digest.
+
+CRC-32C
+~~~~~~~
+
+The digest is the standard CRC-32C. It uses the Castagnoli polynomial
+0x1EDC6F41 (0x82F63B78 reflected), reflected input and output, and an initial
+value and final XOR of all ones. It runs over the message's ``in_len`` bytes
+in order, with byte 0 on ``in_data[7:0]``. The check value for the nine ASCII
+bytes "123456789" is 0xE3069283.
+
+Stages D1 to D3 compute it for every message that leaves stage M, which
+includes the possible duplicates that are checked and not passed on.
+
+Clocks and modes
+----------------
+
+=========  ======  ========  ===================================================
+Clock      Port    Period    Notes
+=========  ======  ========  ===================================================
+``clk``    clk     1.25 ns   core, 800 MHz
+``pclk``   pclk    5.0 ns    APB, 200 MHz, asynchronous to ``clk``
+=========  ======  ========  ===================================================
+
+==========  ==================================  ===========  =============
+Mode        Clocks                              ``scan_en``  ``test_mode``
+==========  ==================================  ===========  =============
+``func``    ``clk`` 1.25 ns, ``pclk`` 5.0 ns    0            0
+``shift``   both at 10 ns                       1            1
+==========  ==================================  ===========  =============
+
+The host interface reaches the core registers through a request/acknowledge
+handshake with two-flop synchronizers in each direction, and the counters are
+read as snapshots. Each crossing is bounded by ``set_max_delay
+-ignore_clock_latency`` of at most 1.25 ns, with ``set_false_path -hold``.
+
+Timing
+------
+
+The design is timed under the long-life derates. The slow corner checks setup
+and the fast corner checks hold.
+
+=================================  =====================================  =====
+Corner                             Late                                   Early
+=================================  =====================================  =====
+slow (SS, 0.63 V, 100 C), setup    cells 1.10 (5% OCV and 5% aging),      0.95
+                                   nets 1.05
+fast (FF), hold                    capture-clock cells 1.08 (5% OCV and   0.95
+                                   3%), data 1.05
+=================================  =====================================  =====
+
+The SRAM macros have typical views only, so they are derated by 10%, and every
+figure that rests on them is an estimate.
+
+=================================  ==========================================
+Limit                              Value
+=================================  ==========================================
+setup uncertainty                  40 ps, every mode
+hold uncertainty                   8 ps, every mode
+max transition, data               100 ps
+max transition, clock paths        60 ps
+=================================  ==========================================
+
+The port budgets below are the delays outside the block. They count from the
+mean clock arrival at the registers, so the flops on port paths are placed
+within about 40 um of their pins and clocked near the mean. The last column is
+what stays inside the block after the budget and the setup uncertainty. The
+scan budget applies in shift mode, with both clocks at 10 ns.
+
+===========================================  =====  ======  ========  ========  ========
+Ports                                        Side   Clock   Input     Output    Inside
+===========================================  =====  ======  ========  ========  ========
+``in_valid``, ``in_data``, ``in_len``,       west   clk     500 ps              710 ps
+``in_session``, ``in_seq``, ``in_posdup``
+``in_ready``                                 west   clk               625 ps    585 ps
+``out_valid``, ``out_data``, ``out_len``,    east   clk               625 ps    585 ps
+``out_session``, ``out_seq``
+``out_ready``                                east   clk     500 ps              710 ps
+``rr_*``                                     north  clk     650 ps    650 ps    560 ps
+``apb_*``                                    north  pclk    2.25 ns   2.25 ns   2.71 ns
+``scan_in``, ``scan_out``, ``scan_en``,      south  both    4.0 ns    4.0 ns    5.96 ns
+``test_mode``
+===========================================  =====  ======  ========  ========  ========
+
+The two handshake inputs are the tight ones. ``out_ready`` has 710 ps to reach
+the clock-gate enables of the egress registers, and ``rr_ack`` has 560 ps for
+the tag compare into the request flops.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are asserted
+asynchronously and released through a synchronizer in their own domain. Every
+other flop takes a synchronous reset from its domain's synchronized reset.
+``test_mode`` holds both resets inactive.
+
+A core reset alone clears the whole core. While ``rst_n`` is low, ``in_ready``,
+``out_valid`` and ``rr_req`` are low, so no message, beat or request is
+transferred. Every session is disabled, every hold slot and requester entry is
+free, and the counters and the event FIFO are empty. Messages in flight are
+lost, and the host has to set the sessions up again. The APB side keeps
+working and sees the core reset through a synchronized copy. STATUS.core_ready
+reads 0, an access to a core register or to CMD ends with ``apb_pslverr``, and
+a command in progress ends with STATUS.cmd_error set.
+
+An APB reset alone clears only the registers of the APB side, so IRQ_ENABLE
+is 0 and ``apb_irq`` is low. An APB access while ``presetn`` is low has no
+effect. The core keeps running, and messages, requests, counters and events go
+on as before. A command that the core has started completes in the core, and its
+result is not reported. The handshakes across the clocks recover without a
+false transfer in either direction.
+
+``rst_n`` must stay low for at least **(to be filled in)**.
+
+``presetn`` must stay low for at least **(to be filled in)**.
+
+Floorplan
+---------
+
+The core is sized from the planned cell count at 52% starting utilization of
+cells and macros, with an outline of 1.4:1, wider than tall.
+
+=======================================  ======================================
+Item                                     Value
+=======================================  ======================================
+standard cells                           50,000 x 0.14 um2 = 7,000 um2
+macros                                   8,989 um2
+core area at 52%                         15,989 / 0.52 = 30,750 um2
+core at 1.4:1                            207 x 148 um
+macros in the core                       29%
+cells in the area left by macros         32%
+=======================================  ======================================
+
+The outline is fixed from the synthesized area at RTL freeze.
+
+The macros stand in two rows and a pair, placed for the data flow:
+
+* The four hold macros stand in one row along the south edge, centred, at
+  x about 55 to 146 um, with 8 to 10 um channels between them. Their pins
+  (left edge, M4) face west towards stage T. The read bus crosses over them on
+  M5 to M7 to the merge stage east of the row. The row is 84 um tall, 57% of
+  the core height.
+* The four digest macros stand in one row along the north edge in the east
+  half, pins facing west, beside the digest stages. The row is 42 um tall, so
+  22 um of core stay between the two rows where they overlap.
+* The tracker and slot-pointer RAMs stand west of the middle beside stage T,
+  mirrored so that their pins face east to it.
+
+The registers that launch into each macro are placed beside its pin edge.
+Each macro input needs 50 ps of hold at every corner, and we do not want the
+hold buffers on a long setup path.
+
+The logic follows the data from west to east. Ingress and stage T sit in the
+west band. The resend requester, hold allocation, release engine and APB sit
+in the middle north band, above the hold row. Merge, egress and the digest
+unit sit in the east band.
+
+=================  ==========================================  =====  =====
+Edge               Ports                                       Pins   Layer
+=================  ==========================================  =====  =====
+west               ingress                                     561    M4
+east               egress                                      560    M4
+north              resend request 83, APB 82, ``pclk`` and     167    M5
+                   ``presetn`` 2
+south              ``scan_en``, ``test_mode``, ``scan_in``,    34     M5
+                   ``scan_out``
+southwest corner   ``clk``, ``rst_n``                          2
+=================  ==========================================  =====  =====
+
+The west edge has 3,083 M4 tracks at the 48 nm pitch, so the ingress pins
+take about one track in five, and the east edge is the same. Signals route on
+M1 to M7, and M8 and M9 carry power.
+
+Clock tree
+----------
+
+``clk`` enters at the southwest corner. A trunk on M7 and M6 with a
+non-default rule runs north from the pin to a spine above the hold row, and
+the spine runs east to the east band. A second branch runs along the south
+edge over the hold row to the east band. The taps of the trunk feed the leaf
+clusters that the tree builder makes. The SRAM clock pins hang on the register
+tree, so the macros see the same insertion delay as the registers around them.
+``pclk`` enters on the north edge beside the APB pins and has its own small
+tree.
+
+=================================  ==========================================
+Target                             Value
+=================================  ==========================================
+insertion delay                    at most 350 ps
+skew over every sink               at most 80 ps
+slew at every pin of the tree      at most 60 ps
+trunk wire on M6 and M7            at least 95%
+=================================  ==========================================
+
+The tree is built to meet the slew limit at the slow corner, and the slew is
+measured at every pin of the tree at each corner and mode.
+
+The farthest sinks sit in the northeast corner, about 207 + 148 = 355 um of
+wire from the pin. The trunk covers about 275 um of that (90 um north to the
+spine and 185 um east along it), and the leaf levels the last 80 um. We split
+the insertion budget by level as follows.
+
+==============  ===================================  ============  ==========
+Level           Wire and cells                       Per stage     Budget
+==============  ===================================  ============  ==========
+trunk           275 um on M6 and M7, a root buffer   58 ps         170 ps
+                and two repeaters about 92 um apart
+leaf levels     80 um on M2 to M5, three levels of   43 ps         130 ps
+                tap, cluster and leaf buffers
+total                                                              300 ps
+==============  ===================================  ============  ==========
+
+In the slow-corner library a BUFx16f driving 18 fF (92 um of M6 and the next
+buffer's input) takes 42 ps, or 46 ps with the 1.10 derate. The 92 um of wire
+adds about 12 ps at the default M6 resistance of 11.9 ohm/um, and the wider
+wire of the non-default rule only lowers that. Three such stages give 174 ps,
+with a slew under 40 ps at each repeater. The leaf levels use smaller buffers
+on 12 to 15 fF, at about 40 ps each or 43 ps derated, over short wires. The
+300 ps total leaves 50 ps under the target for the balancing that the tree
+builder adds.
+
+Power grid
+----------
+
+The supply mesh is on M8 and M9. Straps join it to the standard-cell rails,
+and M5 straps over each macro join it to the macro's M4 supply pins. The mesh
+is fed at points on a 50 um grid on M9, which model the chip's bumps, so the
+core has 12 to 15 feed points.
+
+The static drop is at most 2.5% per rail, which is 17.5 mV on VDD and on VSS
+at the typical supply of 0.70 V. We count 3 mW for each hold macro and 2 mW
+for each other macro.
+
+=================================  ==========================================
+Load                               Current at 0.70 V
+=================================  ==========================================
+one hold macro, 3 mW               4.3 mA
+one other macro, 2 mW              2.9 mA
+all ten macros, 24 mW              34 mA
+hold row, 12 mW                    17 mA
+standard cells                     **(to be measured)** from the workload
+                                   activity
+=================================  ==========================================
+
+The hold row is the densest load. About six feed points stand over and beside
+it, so each carries about 3 mA of macro current, and the path from a feed
+point to the macro pins may have at most about 6 ohm before the cell current
+is added.
+
+Scan
+----
+
+Scan uses 16 chains of SDFH flops. The RTL has plain flops, and the layout
+flow swaps them for scan flops after the floorplan and stitches the chains by
+location after the first global placement. The scan ports are declared in the
+RTL with ``scan_out`` tied low there, so the layout and the RTL have the same
+ports.
+
+Each chain holds the flops of one clock domain, so the few ``pclk`` flops make
+one chain and the ``clk`` flops the other fifteen. The chain length is
+**(to be measured)** at the first scan insertion.
+
+SDFH has no reset pin. Every flop therefore takes a synchronous reset, so that
+it can be a scan flop. Only the reset synchronizer flops reset asynchronously,
+and they stay off the chains, and ``test_mode`` holds both resets inactive
+during test. The first stage of a data synchronizer may sit on a chain but
+never ends one. Clock gates are ICG cells with the test enable on
+``scan_en``.
+
+Size
+----
+
+The cell counts below are estimates at 16 requester entries.
+
+=============================================  ==========
+Unit                                           Cells
+=============================================  ==========
+ingress, stage registers, egress               9,000
+session tracker and window flops               10,500
+hold allocation, length table, release         5,000
+digest unit (CRC-32C and compare)              9,000
+resend requester (about 560 an entry)          9,000
+host interface and counters                    3,000
+scan, clock tree, repair and hold buffers      10,000
+total                                          55,500
+=============================================  ==========
+
+The window flops of the gap tracking take 52 bits a session (enable 1,
+occupancy 8, requested 9, need 16, covered 16, redo 1, waiting 1), which is
+6,656 flops for 128 sessions. With the read mux and the update logic we count
+about 10,500 cells for the tracker. Most of the requester's cells are 32-bit
+range compares.
+
+The planned size is 50,000 placed cells. Cells are counted at the first
+synthesis, and ``RESEND_ENTRIES`` is then set within 8 to 32 to come nearest
+that. If the design is still off with the parameter set, the planned size is
+corrected here. Nothing is padded or cut.
+
+=================================  ==========================================
+Measured                           Value
+=================================  ==========================================
+``RESEND_ENTRIES``                 **(to be measured)**
+synthesized cells                  **(to be measured)**
+placed cells                       **(to be measured)**
+=================================  ==========================================
+
+Known risks
+-----------
+
+* The window-advance loop in stage T must close in one cycle under the aging
+  derate, with the forwarding mux in it.
+* The insertion delay from the corner clock pin is tight with 60 ps slews
+  and the trunk held to M6 and M7. The estimate leaves 50 ps.
+* The two 512-bit buses to and from the hold macros and the in-order bus from
+  stage T to the merge cross the core and may crowd the routing around the
+  hold row.
+* The macro inputs need 50 ps of hold at every corner, on about 1,100 pins.
+* The window flops are 6,656 scan flops of 0.36 um2, about 2,400 um2 or a
+  third of the cell area that the core was sized for. At 16 entries the
+  estimate is 11% over the planned size, which points to ``RESEND_ENTRIES``
+  near the low end of its range.
+* The SRAM timing rests on typical views, so the margins on the macro paths
+  are estimates.

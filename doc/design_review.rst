@@ -1,0 +1,144 @@
+Macaque-ISV design review
+=========================
+
+This table lists each fault that the reviews of the plan showed with a failing
+case, how the specification now avoids it, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Only the expected number was forwarded. When session 5 passed 100 and
+       101 back to back, 101 read the stash before 100 wrote it, so the ring
+       pair of 100 and 101 got the digest of 98 and a true resend of 100 was
+       reported as a mismatch. With 20 lost and 21 to 23 back to back, stale
+       window flops had 20 requested three times and leaked a hold slot, and
+       a stale slot pointer released another session's slot.
+     - high
+     - Every per-session field read in stage I is forwarded from every writer
+       in flight, newest first, as the bypass table in the specification's
+       section Pipeline lists.
+     - ``+test=same_session_burst``, ``+test=posdup_recent``,
+       ``+test=reverse_pair``, and the pipeline model
+   * - R2
+     - Forwarding broke across a stall. With 100 in M and 101 in T when
+       ``out_ready`` fell for ten cycles, 100 wrote back and left while 101's
+       select still pointed at it, so 101 took d = 1, was held and never
+       released. A release run did the same.
+     - high
+     - The stalls are listed exactly. A message stalled in I reads again, one
+       stalled in T keeps the state that it settled, and a full egress skid
+       stalls I, T and M.
+     - ``+test=egress_pause``, ``+test=release_behind``, and the pipeline
+       model
+   * - R3
+     - Every hold at the request mark made a request. With 100 lost and 101 to
+       108 arriving, 102 to 108 each took a tag for nothing, and a hold at
+       d = 8 overflowed the mark's field.
+     - high
+     - A request is due only for a missing position, and a held position is
+       never missing (section Gap tracking, example 1).
+     - ``+test=single_loss``, ``+test=spaced_losses``
+   * - R4
+     - A dropped number could stay unrequested. With 101 to 108 held and 100
+       requested, 109 to 500 were dropped beyond the window during the round
+       trip, and after the resend of 100 the session dropped everything until
+       a set-up. A requested 103 whose resend found the hold buffer full was
+       never asked for again, so its entry never freed.
+     - high
+     - A beyond drop raises need, and one request covers the range up to the
+       highest dropped number. A no-slot drop clears its requested bit and
+       raises need past it. Entries carry a first and a last number
+       (``rr_last``).
+     - ``+test=beyond_burst``, ``+test=hold_full_resend``, and the message
+       model's deadlock check
+   * - R5
+     - Registered handshake inputs broke both handshakes. ``rr_req`` stayed
+       high with tag 3 in the cycle after its acknowledge, which the host
+       takes as a new request, and a registered ``out_ready`` sent a beat
+       twice or halved the rate.
+     - high
+     - ``rr_ack`` and its tag compare go straight into the request flops, and
+       ``out_ready`` drives the egress clock-gate enables directly. Only the
+       stall uses a registered copy.
+     - the request and acknowledge assertions in every bench run,
+       ``+test=egress_random_ready`` with its throughput figure
+   * - R6
+     - The hold write in stage T was too long. The tracker RAM read of 240 ps,
+       the forwarding mux, a 32-bit range test, a 90 um drive to the macros,
+       55 ps of setup and the macro hold padding came to about 1,065 ps of
+       1,250 ps.
+     - medium
+     - The hold buffer and slot pointer are written in M from T's registers,
+       and each macro's launch registers sit beside its pin edge.
+     - setup at the slow corner in the placed and routed timing, and hold at
+       the fast corner after the clock tree
+   * - R7
+     - The farthest sinks are 340 to 390 um of wire from the southwest clock
+       pin, about 320 to 345 ps derated before balancing, and late port
+       registers would eat the output budgets.
+     - medium
+     - A second trunk branch along the south edge, an insertion budget by
+       level (section Clock tree), and port flops within about 40 um of their
+       pins, clocked near the mean.
+     - the insertion, skew and slew measurement on the routed layout
+   * - R8
+     - ASAP7's scan flop SDFH has no reset pin, so flops with an asynchronous
+       reset could not join the 16 chains.
+     - medium
+     - Every flop takes a synchronous reset. Only the reset synchronizers
+       reset asynchronously and stay off the chains, and ``test_mode`` holds
+       the resets inactive.
+     - the scan shift simulation through every chain
+   * - R9
+     - The kit's fakeram models OR each write into the old word, so a reused
+       hold slot or ring word read back merged data in simulation, and the
+       register file's model has the wrong pins.
+     - medium
+     - We write our own behavioural models of all three macros.
+     - ``+test=slot_reuse``, ``+test=ring_reuse``
+   * - S1
+     - A requested number whose resend arrived before the gap in front of it
+       filled was dropped beyond the window again, and nothing asked for it
+       again.
+     - high
+     - The redo bit. When E next advances with redo set, requested and
+       covered clear and the whole range is asked for again (section Gap
+       tracking, example 3).
+     - ``+test=resend_early_beyond``
+   * - S2
+     - The six-entry stash record could overflow during a release, while
+       released messages passed to D4 and a message waited in T, so a stale
+       digest was written to the ring.
+     - high
+     - The record depth ``STASH_RECORD`` is derived from the pipeline,
+       counting the released messages that pass during a stall in T. Its
+       value is **(to be filled in)**.
+     - ``+test=release_stash``
+   * - S3
+     - A beyond-window gap found while every tag was busy was forgotten.
+     - high
+     - The need count keeps the gap and the waiting bit marks the session.
+       When a tag frees, a deferred request transaction asks for the range
+       (section Gap tracking, example 5).
+     - ``+test=tags_busy_beyond``
+   * - S4
+     - One lost message in a busy session took every tag, because each later
+       beyond drop made a request of its own.
+     - medium
+     - The covered count. While a beyond request is open, later drops above
+       it only raise need and join the next request as one range (section Gap
+       tracking, example 2).
+     - ``+test=busy_session_loss``
+   * - S5
+     - A no-slot drop asked again for numbers that were still open.
+     - medium
+     - The requested mask. A no-slot drop clears only its own bit, so only
+       that number is asked for again (section Gap tracking, example 4).
+     - ``+test=hold_full_resend``
