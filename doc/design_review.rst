@@ -119,7 +119,7 @@ case, how the specification now avoids it, and the run that covers it.
      - high
      - The record depth ``STASH_RECORD`` is derived from the pipeline,
        counting the released messages that pass during a stall in T. Its
-       value is **(to be filled in)**.
+       value is 10.
      - ``+test=release_stash``
    * - S3
      - A beyond-window gap found while every tag was busy was forgotten.

@@ -62,32 +62,42 @@ low in the next cycle. An acknowledge in any other cycle, or with another tag,
 changes nothing but the ack-error counter. The fields ``rr_tag``,
 ``rr_session``, ``rr_seq`` and ``rr_last`` hold while ``rr_req`` is high.
 
+Out of reset, ``in_ready`` is high exactly while at most one of the two
+ingress skid entries is in use. A beat goes to the skid buffer when the
+pipeline stalls, when a command or deferred request transaction takes the
+ingress stage in its cycle, or when older beats already wait there. At one
+message per cycle an in-order message reaches ``out_valid`` 4 cycles after it
+is taken. After a stall it takes 5 cycles until the input goes idle.
+
 Registers
 ---------
 
-APB accesses take two cycles and never wait. Registers marked core live in the
-core clock domain and are reached through commands. An access to a core
-register or to CMD while the core is in reset, or a write to CMD while
-STATUS.busy is set, ends with ``apb_pslverr`` and changes nothing. Unused
-addresses read 0 and ignore writes without an error.
+APB accesses take two cycles and never wait. The registers marked core depend
+on the core, because CMD starts a command there and the others hold what a
+command brought back. Any access to a core register while STATUS.core_ready
+reads 0 ends with ``apb_pslverr``, and so does a write to CMD while STATUS.busy
+is set. An access whose setup phase ends while the APB side is still in reset,
+including the first two ``pclk`` cycles after ``presetn`` rises, also ends with
+``apb_pslverr``. An access that ends with ``apb_pslverr`` reads 0 and changes
+nothing. Unused addresses read 0 and ignore writes without an error.
 
-=======  ============  ======  ======================================================
-Offset   Name          Access  Fields
-=======  ============  ======  ======================================================
-0x000    ID            R       0x4953_5601
-0x004    STATUS        R       [0] core_ready: the core is out of reset;
-                               [1] busy: a command is in progress;
-                               [2] cmd_error: the last command was cut by a core reset;
-                               [3] event_pending: the event FIFO is not empty
-0x008    IRQ_ENABLE    RW      [0] drives ``apb_irq`` with STATUS.event_pending
-0x010    CMD           W       [2:0] opcode (below); a write starts the command
-0x014    CMD_SESSION   RW      [6:0] session; [8] enable, for SETUP
-0x018    CMD_SEQ       RW      [31:0] first expected number, for SETUP
-0x020    RESULT0       R       first result word of the last command
-0x024    RESULT1       R       second result word of the last command
-0x040-   COUNTER0-15   R       counter snapshot, one word each (0x040 + 4 x index)
+=======  ============  ======  ====  ======================================================
+Offset   Name          Access  Core  Fields
+=======  ============  ======  ====  ======================================================
+0x000    ID            R             0x4953_5601
+0x004    STATUS        R             [0] core_ready: the core is out of reset;
+                                     [1] busy: a command is in progress;
+                                     [2] cmd_error: the last command was cut by a core reset;
+                                     [3] event_pending: the event FIFO is not empty
+0x008    IRQ_ENABLE    RW            [0] drives ``apb_irq`` with STATUS.event_pending
+0x010    CMD           W       core  [2:0] opcode (below); a write starts the command
+0x014    CMD_SESSION   RW            [6:0] session; [8] enable, for SETUP
+0x018    CMD_SEQ       RW            [31:0] first expected number, for SETUP
+0x020    RESULT0       R       core  first result word of the last command
+0x024    RESULT1       R       core  second result word of the last command
+0x040-   COUNTER0-15   R       core  counter snapshot, one word each (0x040 + 4 x index)
 0x07C
-=======  ============  ======  ======================================================
+=======  ============  ======  ====  ======================================================
 
 Commands
 ~~~~~~~~
@@ -98,18 +108,27 @@ Code    Name        Effect
 1       SETUP       session CMD_SESSION gets expected number CMD_SEQ and the enable bit
                     CMD_SESSION[8]; its window, requests, held slots, stash and ring
                     words are cleared. It takes effect in pipeline order: messages
-                    accepted before it finish under the old state
+                    accepted before it finish under the old state. RESULT0 and
+                    RESULT1 read 0 afterwards
 2       STATUS      RESULT0 = expected number of session CMD_SESSION; RESULT1 = [7:0]
-                    occupancy by position 1 to 8, [16:8] requested by position 0 to 8,
-                    [24] enabled, [25] waiting, [26] redo
-3       SNAPSHOT    COUNTER0 to COUNTER15 take the counters' values of one core cycle
+                    occupancy (bit p - 1 for position p), [16:8] requested by position
+                    0 to 8, [24] enabled, [25] waiting, [26] redo. The state is taken
+                    after every transaction ahead of the command in the pipeline
+3       SNAPSHOT    COUNTER0 to COUNTER15 take the counters' values of one core cycle,
+                    and RESULT0 and RESULT1 read 0 afterwards
 4       POP_EVENT   RESULT0 = sequence number of the oldest event, RESULT1 = [31] valid,
                     [10:8] code, [6:0] session; the event leaves the FIFO. With the FIFO
-                    empty, RESULT1[31] is 0
+                    empty, both words are 0
+0, 5-7  (unknown)   no effect, and RESULT0 and RESULT1 read 0 afterwards
 ======  ==========  =====================================================================
 
-A command is written to CMD, STATUS.busy rises in the same APB access and
-falls when the core has finished and RESULT0 and RESULT1 hold its result.
+A write to CMD starts a command, and STATUS.busy rises in the same APB access.
+The command keeps a copy of CMD_SESSION and CMD_SEQ taken at the CMD write, so
+both may be rewritten while it is busy. STATUS.busy falls after RESULT0 and
+RESULT1 hold the result, once the handshake between the clock domains has
+fully returned to idle. Only SNAPSHOT updates COUNTER0 to COUNTER15. After
+either reset, RESULT0, RESULT1 and the counter registers read 0 until a
+command fills them.
 
 Counters
 ~~~~~~~~
@@ -125,7 +144,7 @@ Index  Name                 Counts
 1      held                 messages held
 2      released             held messages released
 3      drop_invalid         disabled session or bad length
-4      drop_early_dup       window slot already full
+4      drop_early_dup       window position already held
 5      drop_no_slot         no free hold slot
 6      drop_beyond          beyond the window
 7      drop_far             far beyond the window
@@ -144,14 +163,28 @@ Events
 
 The core keeps a 16-entry event FIFO. An event is written for a beyond drop
 (code 1), a digest mismatch (code 2), a stale message (code 3) and a far drop
-(code 4). An event that finds the FIFO full is lost and counted.
+(code 4), in pipeline order. When a mismatch and another event are written in
+the same cycle, the other event goes first. An event that finds the FIFO full
+is lost and counted, even when a POP_EVENT frees an entry in the same cycle.
+With one entry free and two events arriving, the mismatch is the one lost.
 
 Resets
 ------
 
-While ``rst_n`` is low, ``in_ready``, ``out_valid`` and ``rr_req`` are low, the
-core state is cleared (every session disabled, every hold slot free, every
-entry free, counters and event FIFO empty), and STATUS.core_ready reads 0.
+``in_ready``, ``out_valid`` and ``rr_req`` fall at the first ``clk`` edge after
+``rst_n`` falls, because their flops reset synchronously. A beat offered at the
+ingress port on that edge is lost. While the core is in reset its state is
+cleared (every session disabled, every hold slot free, every entry free,
+counters and event FIFO empty), and STATUS.core_ready reads 0 once the reset
+has crossed to ``pclk``. ``in_ready`` rises one ``clk`` cycle after the core's
+synchronized reset is released, which is on the third ``clk`` edge after
+``rst_n`` rises, or the fourth when ``rst_n`` rises close to an edge.
+
 A command in progress when the core enters reset ends with STATUS.cmd_error
-set. While ``presetn`` is low the core keeps running; a command that the core
-has started completes in the core, and its result is not reported.
+set and no result. This holds also when the reset and the command's
+acknowledge reach the APB side together.
+
+While ``presetn`` is low the core keeps running. A command that the core has
+already started completes in the core but is not acknowledged, so its result is
+not reported, while a SETUP still takes effect. The minimum length of each
+reset is given in the Macaque-ISV specification, section Resets.

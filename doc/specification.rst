@@ -92,8 +92,14 @@ do not stall.
 
 Session set-ups, status reads and deferred requests enter the pipeline at
 stage I as transactions of their own, and each takes that cycle from ingress.
-A set-up takes two cycles, because it clears two words of the session in each
-digest macro and D4 makes one access to a macro in a cycle.
+Stage I takes a command transaction first, then a deferred request, then a
+beat. A beat in the skid buffer goes before one at the port.
+
+The skid buffer takes every beat that stage I cannot take in its cycle, and
+``in_ready`` stays high while at most one skid entry is in use. At one message
+per cycle the in-order latency is 4 cycles. After a stall the following beats
+pass through the skid buffer, so the latency is 5 cycles until the input goes
+idle and the buffer empties.
 
 The block takes one message a cycle, which is 800 million messages a second.
 We take one message in each minimum-size Ethernet frame as the worst case. Such
@@ -118,8 +124,8 @@ Field               Written in           Bypass
 expected number     T, carried to the    one-hot mux in T over the copies in
                     write-back in D4     T, M and D1 to D4, with the selects
                                          computed in I
-window flops        T                    the T result merged into the read
-                                         data of I
+window flops        T, into the flops    the T result and the pending flop
+                    one cycle later      write merged into the read data of I
 slot-pointer byte   M                    the T and M writes merged into the
                                          read data of I
 digest stash        D4, known after D3   record of the last ``STASH_RECORD``
@@ -129,8 +135,20 @@ digest stash        D4, known after D3   record of the last ``STASH_RECORD``
 ==================  ===================  ======================================
 
 The stash record must hold every stash write that can fall between a message's
-read in stage I and its own D4, including the released messages that pass
-while it waits in stage T. ``STASH_RECORD`` is **(to be filled in)** entries.
+last read in stage I and its own D4, including the released messages that pass
+while it waits in stage T. ``STASH_RECORD`` is 10 entries.
+
+Let a message X make its last stash read in cycle n. Six transactions are then
+ahead of it, in T, M and D1 to D4, and each writes the stash at most once (an
+even-numbered pass or the clear of a set-up). The D4 write at the end of cycle
+n counts among them, because a read and a write of one tracker RAM address in
+the same cycle return the old word. After cycle n only the held run behind an
+accept in T can enter the pipeline ahead of X. A run cannot already be in
+progress in cycle n, because a run stalls stage I. A run holds at most eight
+consecutive numbers, of which four are even. Egress stalls add nothing, since
+the D stages take bubbles while M waits. The record therefore needs 6 + 4 = 10
+entries. With nine, the check of the even number in this worst case compares
+against a stale digest and reports a mismatch.
 
 Stalls
 ~~~~~~
@@ -138,6 +156,8 @@ Stalls
 These are the only stalls:
 
 * A release stalls stages I and T for one cycle for each released message.
+* A set-up of a session that holds messages stalls I and T for eight cycles,
+  while the release engine frees its slots.
 * A full egress skid stalls I, T and M.
 
 A message stalled in I reads the RAMs again every cycle. A message stalled in
@@ -157,7 +177,7 @@ Condition (first that matches)                          Outcome
 session disabled, or ``in_len`` is 0 or above 64        dropped, counted as invalid
 d = 0                                                   accepted and passed on; the window advances
                                                         over the held run behind it
-1 <= d <= 8, window slot already full                   dropped, counted as early duplicate
+1 <= d <= 8, position d already held                    dropped, counted as early duplicate
 1 <= d <= 8, no free hold slot                          dropped, counted as no-slot drop
 1 <= d <= 8                                             held
 9 <= d < 32768                                          dropped as beyond the window, counted, event
@@ -166,6 +186,12 @@ d = 0                                                   accepted and passed on; 
                                                         dropped, counted and reported on a mismatch
 d < -16 with ``in_posdup``, or d < 0 without it         dropped, counted and reported as stale
 ======================================================  ==============================================
+
+A message finds no free hold slot when the allocator's queue of two ready
+slots is empty in its first cycle in T. A slot freed by a release or set-up
+step can be allocated two cycles after that step. The message directly behind
+an accept with a held run is classified before the run frees anything, so with
+a full buffer it can be a no-slot drop.
 
 A far drop means that more than 32767 messages of one session were lost. The
 block does not track such a gap: the event tells the host, which recovers the
@@ -180,8 +206,8 @@ For each session the window flops keep:
 =============  ======  ===========================================================
 Field          Bits    Meaning
 =============  ======  ===========================================================
-occupancy      8       one bit per window slot (seq mod 8); set while a message
-                       is held there
+occupancy      8       one bit per position 1 to 8 (bit p - 1 for position p),
+                       set while a message is held there
 requested      9       one bit per position 0 to 8: that number has been asked for
 need           16      one past the highest number known to exist, counted from
                        E (0: none). A held message at p does not need it
@@ -207,21 +233,32 @@ Updates, for the message's session:
   (the number had been asked for and its resend arrived too early), redo is
   set.
 * Accept at d = 0 with k - 1 held messages behind it (k = 1 to 9): E advances
-  by k, the drained occupancy bits clear, requested shifts down by k, and need
-  and covered drop by k (not below 0). Positions entering at the top come in
-  as requested when they lie below the new covered. If redo is set and the new
-  covered is above 0, requested and covered are cleared and redo with them, so
-  that the whole range from the new E up to the highest dropped number is
-  asked for again.
+  by k, occupancy and requested shift down by k, and need and covered drop by
+  k (not below 0). Positions entering at the top come in as requested when
+  they lie below the new covered. If redo is set and the new covered is above
+  0, requested and covered are cleared and redo with them, so that the whole
+  range from the new E up to the highest dropped number is asked for again.
+
+Every transaction of an enabled session runs the request rule after its
+update. This covers messages of every outcome, invalid lengths, drops and
+digest checks included, and deferred requests. Messages of a disabled session
+leave the window untouched.
 
 After the update a request is due when a position is missing, or when need is
-above 9 and covered is 0. One request is made per transaction:
+above 9 and covered is 0. At most one request is made per transaction, in one
+of three forms. E is the expected number after the update, p0 is the lowest
+missing position, and p1 is the last of the missing positions that follow p0
+without a gap.
 
-* If a position is missing, the request starts at the lowest missing position
-  p0 and runs over the following missing positions to p1. If the run reaches
-  position 8, need is above 9 and covered is 0, it runs on to E + need - 1 and
-  covered becomes need. The requested bits p0 to p1 are set.
-* Otherwise it asks for E + 9 to E + need - 1, and covered becomes need.
+===========  ======================================  ===================  ========================
+Form         Condition                               Range                Window update
+===========  ======================================  ===================  ========================
+run          a position is missing                   E + p0 to E + p1     requested p0 to p1 set
+run to need  the run reaches position 8, need is     E + p0 to            requested p0 to p1 set,
+             above 9 and covered is 0                E + need - 1         covered = need
+beyond       no position is missing                  E + 9 to             covered = need
+                                                     E + need - 1
+===========  ======================================  ===================  ========================
 
 Worked examples (E = 100 unless stated):
 
@@ -245,25 +282,62 @@ Worked examples (E = 100 unless stated):
    session is marked waiting. When a tag frees, a deferred request
    transaction for the session asks for 100 to 120.
 
-When a request is due and no tag is free, the session's waiting bit is set.
-Whenever a tag is free and some session is waiting, the lowest-numbered
-waiting session gets a deferred request transaction, which enters the
-pipeline at stage I and runs the rule above. Ingress never waits for a tag.
+The waiting bit is set whenever a request is due and not made, and every
+transaction that runs the rule sets or clears it. A due request goes unmade
+when no tag is free, and also when one request was made and another run is
+still due. For example, with positions 2 and 5 held and positions 1, 3 and 4
+missing, the transaction asks for E + 1 alone and leaves the session waiting,
+and a deferred request then asks for E + 3 to E + 4.
+
+A deferred request transaction serves the lowest-numbered waiting session,
+which is taken from a registered candidate. One is issued only while some
+requester entry is free and no other deferred request is in stages I, T, M or
+D1. It enters the pipeline at stage I and runs the rule above, and one that
+finds nothing due changes nothing. Ingress never waits for a tag.
 
 Resend requester
 ----------------
 
 The requester has ``RESEND_ENTRIES`` entries; the entry index is the tag.
 Each entry holds session, first and last number and a state: free, waiting,
-presented or open. A request takes the lowest-numbered free entry. Waiting
+presented or open. A request made in stage T takes the lowest-numbered free
+entry one cycle later, and it counts against the free entries from its T
+cycle on, so the transaction behind it needs a second free entry. Waiting
 entries are presented one at a time in the order in which they were made.
 ``rr_req`` and its fields hold until ``rr_ack`` is sampled high with
 ``rr_ack_tag`` equal to ``rr_tag``; ``rr_req`` is low in the next cycle and the
 next request may be presented in the cycle after that. An acknowledge while
-no request is presented, or with another tag, is ignored and counted. An
-entry frees when it is open and its session's expected number has passed its
-last number. A session set-up frees the session's waiting and open entries;
-a presented one completes its handshake first and frees then.
+no request is presented, or with another tag, is ignored and counted.
+
+An entry frees when it is open and its session's expected number has passed
+its last number. An entry freed by a window advance becomes free two cycles
+after the advancing transaction leaves T. The transaction right behind the
+advance therefore still finds it busy, and if it has a request due and no
+other entry is free, the request waits and is made by a deferred request.
+
+Commands, counters and events
+-----------------------------
+
+A SETUP enters stage I as two consecutive transactions, halves 0 and 1. Each
+half clears one of the session's two addresses in every digest macro, since D4
+makes one access to a macro in a cycle. The command is done when half 1
+reaches D5, after its write-back in D4. If the session held messages, the
+release engine frees their slots without reading them, one slot a step over
+eight steps, and stalls stages I and T meanwhile. The session's waiting and
+open requester entries free when the set-up reaches the requester. An entry
+that is already presented, or is presented in that cycle, completes its
+handshake and then frees.
+
+A STATUS is one transaction. It reads the session's state in stage T, after
+every transaction ahead of it has settled, and is done when it reaches D5.
+
+Counters and events are produced in D5 in pipeline order. The event FIFO has
+two inputs. Beyond (code 1), stale (3) and far (4) events use the first and
+digest mismatches (2) the second, and when both carry an event in one cycle
+the first goes ahead. An event that finds the FIFO full is lost, even when a
+POP_EVENT frees an entry in the same cycle. With one entry free and two events
+arriving, the first input's event takes it. The FIFO counts its own losses, up
+to two a cycle, in the event_overflow counter.
 
 Memories and state
 ------------------
@@ -429,25 +503,52 @@ asynchronously and released through a synchronizer in their own domain. Every
 other flop takes a synchronous reset from its domain's synchronized reset.
 ``test_mode`` holds both resets inactive.
 
-A core reset alone clears the whole core. While ``rst_n`` is low, ``in_ready``,
-``out_valid`` and ``rr_req`` are low, so no message, beat or request is
-transferred. Every session is disabled, every hold slot and requester entry is
-free, and the counters and the event FIFO are empty. Messages in flight are
-lost, and the host has to set the sessions up again. The APB side keeps
-working and sees the core reset through a synchronized copy. STATUS.core_ready
-reads 0, an access to a core register or to CMD ends with ``apb_pslverr``, and
-a command in progress ends with STATUS.cmd_error set.
+A core reset alone clears the whole core. From the first ``clk`` edge after
+``rst_n`` falls until the core leaves reset, ``in_ready``, ``out_valid`` and
+``rr_req`` are low, so no message, beat or request is transferred. Every
+session is disabled, every hold slot and requester entry is free, and the
+counters and the event FIFO are empty. Messages in flight are lost, and the
+host has to set the sessions up again. The APB side keeps working and sees the
+core reset through a synchronized copy. STATUS.core_ready reads 0, an access
+to a core register ends with ``apb_pslverr``, and a command in progress ends
+with STATUS.cmd_error set.
 
 An APB reset alone clears only the registers of the APB side, so IRQ_ENABLE
-is 0 and ``apb_irq`` is low. An APB access while ``presetn`` is low has no
-effect. The core keeps running, and messages, requests, counters and events go
-on as before. A command that the core has started completes in the core, and its
-result is not reported. The handshakes across the clocks recover without a
-false transfer in either direction.
+is 0 and ``apb_irq`` is low. An APB access while the APB side is in reset has
+no effect. The core keeps running, and messages, requests, counters and events
+go on as before. A command that the core has started completes in the core,
+and its result is not reported, so a SETUP still takes effect. The handshakes
+across the clocks recover without a false transfer in either direction.
 
-``rst_n`` must stay low for at least **(to be filled in)**.
+``rst_n`` must stay low for at least 40 ns, with both clocks running. The
+longest chain that it has to clear is the command crossing. The core must not
+leave reset while the request of a command cut by the reset is still high on
+its side, or it would start that command again. Each crossing takes up to Tc
+of path delay and up to three edges of the receiving synchronizer, with
+Tc = 1.25 ns and Tp = 5 ns. Let ``rst_n`` fall at t0.
 
-``presetn`` must stay low for at least **(to be filled in)**.
+============================================================  ================
+Step                                                          Done by
+============================================================  ================
+the first ``clk`` edge clears core_ready and the acknowledge  t0 + Tc
+the ``pclk`` synchronizer passes the fall                     t0 + 2 Tc + 3 Tp
+the APB side drops the request and sets cmd_error             t0 + 2 Tc + 4 Tp
+the fall of the request crosses back to ``clk``               t0 + 6 Tc + 4 Tp
+============================================================  ================
+
+The core's command engine acts first on the second ``clk`` edge after
+``rst_n`` rises, which is t0 + L + 2 Tc or later for a reset of length L. L
+must therefore be at least 4 Tc + 4 Tp = 25 ns, and we specify 40 ns for
+margin. The pipeline itself needs only one ``clk`` edge with its synchronized
+reset asserted.
+
+``presetn`` must stay low for at least 10 ns, two ``pclk`` cycles, with both
+clocks running. Every ``pclk`` flop needs one edge with its synchronized reset
+asserted, and two cycles cover the two flops of the reset synchronizer. The
+request falls on the first edge in reset and cannot rise again for five
+``pclk`` cycles, while the core needs at most four ``clk`` cycles to see it
+fall and cancel the command. A new request also waits until the old
+acknowledge reads low.
 
 Floorplan
 ---------
