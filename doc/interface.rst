@@ -113,7 +113,9 @@ Code    Name        Effect
 2       STATUS      RESULT0 = expected number of session CMD_SESSION; RESULT1 = [7:0]
                     occupancy (bit p - 1 for position p), [16:8] requested by position
                     0 to 8, [24] enabled, [25] waiting, [26] redo. The state is taken
-                    after every transaction ahead of the command in the pipeline
+                    after every transaction ahead of the command in the pipeline. For
+                    a disabled session the window fields (bits 7:0, 16:8, 25 and 26)
+                    read 0, since a core reset does not clear them and a set-up does
 3       SNAPSHOT    COUNTER0 to COUNTER15 take the counters' values of one core cycle,
                     and RESULT0 and RESULT1 read 0 afterwards
 4       POP_EVENT   RESULT0 = sequence number of the oldest event, RESULT1 = [31] valid,

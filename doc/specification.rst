@@ -275,9 +275,12 @@ Worked examples (E = 100 unless stated):
    and E advances to 109, requested and covered clear and the block requests
    109 to 150 as one range.
 4. 105 takes the last free hold slot, so 100 to 104 are requested. 101 to 104
-   then arrive while the hold buffer is still full. Each is dropped and asked
-   for again alone (101, then 102, and so on), because only its own requested
-   bit clears.
+   then arrive while the hold buffer is still full. Each drop clears only its
+   own requested bit, so the block asks again for exactly the dropped numbers:
+   alone when a tag is free at the drop, or as one run (101 to 104) when the
+   drops wait and a deferred request finds them together. With the hold buffer
+   full, most sessions hold messages and keep tags, so the second form is the
+   usual one.
 5. Every tag is busy when 120 is dropped with d = 20. need becomes 21 and the
    session is marked waiting. When a tag frees, a deferred request
    transaction for the session asks for 100 to 120.
