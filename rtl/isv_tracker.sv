@@ -765,12 +765,15 @@ module isv_tracker
   end
 
   // held slots of a set-up, by window slot
+  // We take the occupancy of an enabled session only, because a core reset
+  // leaves the window flops as they were. Stale bits would free slots that
+  // other messages hold or that already wait in the allocator's queue.
   logic [7:0] discard;
 
   always_comb begin
     discard = '0;
     for (int p = 1; p <= 8; p++) begin
-      discard[3'(expected[2:0] + 3'(p))] = t_window.occupied[p];
+      discard[3'(expected[2:0] + 3'(p))] = t_enabled && t_window.occupied[p];
     end
   end
 
@@ -1008,7 +1011,9 @@ module isv_tracker
       cmd_result1 <= '0;
     end else if (t_first && t_kind == KIND_STATUS) begin
       cmd_result0 <= expected;
-      cmd_result1 <= {5'd0, t_window.redo, t_window.waiting, t_enabled, 7'd0, t_window.requested, t_window.occupied};
+      // A disabled session's window fields read 0, since a core reset leaves its window flops stale.
+      cmd_result1 <= {5'd0, t_window.redo && t_enabled, t_window.waiting && t_enabled, t_enabled, 7'd0,
+                      t_window.requested & {9{t_enabled}}, t_window.occupied & {8{t_enabled}}};
     end
   end
 
