@@ -453,6 +453,25 @@ package isv_bench_pkg;
     // Work of one pclk edge of the APB driver
     function void apb_edge();
       apb_request_t request;
+      // The APB master shares presetn, so a reset ends its access and empties
+      // its queue; each access cut so reports an error
+      if (!vif.presetn) begin
+        if (apb_phase != 0) begin
+          apb_completed++;
+          apb_result_data[apb_completed] = '0;
+          apb_result_error[apb_completed] = 1;
+        end
+        while (apb_queue.size() > 0) begin
+          void'(apb_queue.pop_front());
+          apb_completed++;
+          apb_result_data[apb_completed] = '0;
+          apb_result_error[apb_completed] = 1;
+        end
+        apb_select_drive = 0;
+        apb_enable_drive = 0;
+        apb_phase = 0;
+        return;
+      end
       if (apb_phase == 1) begin
         apb_enable_drive = 1;
         apb_phase = 2;
