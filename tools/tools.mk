@@ -1,0 +1,69 @@
+# Commands of the synthesis, layout and equivalence tools
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+
+# Synthesis: $(1) is the output folder
+define run_synthesis
+	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$(1) \
+	  $(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+endef
+
+# Layout step: $(1) script, $(2) input, $(3) output without suffix
+define run_layout
+	FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_SDC=$(FUNC_SDC) \
+	  $(LAYOUT) -exit $(1) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
+
+# Tools on the path
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) $(SIMULATOR) openroad signoff python3; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools: $$($(SYNTHESIS) --version | head -1); $$($(LAYOUT) --version | head -1); $$($(EQUIVALENCE) --version | head -1)"
+
+# Equivalence of the placed netlist with the RTL
+# The proof goes in two steps, each of which must pass: the synthesized
+# netlist against the RTL, guided by the synthesis hints, then the placed
+# netlist against the synthesized one, register by register. eqcheck refuses
+# paths through links and inputs in its own folder, so it runs in the real
+# build folder with its inputs one level down. Scan is held off, and scan_out,
+# which the RTL ties low, leaves every design.
+EQUIVALENCE_DIR = $(realpath $(BUILD))/flow/eqcheck
+EQUIVALENCE_JOB = sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|$(foreach lib,$(LIBERTY_SLOW),'$(lib)',)|" -e 's|,\]|]|' \
+  -e 's|@THREADS@|$(THREADS)|'
+
+.PHONY: equivalence
+equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	@$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(LIBERTY_SLOW)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIVALENCE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
+	@python3 scripts/netlist_for_check.py $(TOP) scan_out $(SYNTH_NETLIST) $(EQUIVALENCE_DIR)/in/synth.v
+	@python3 scripts/netlist_for_check.py $(TOP) scan_out $(PLACED_NETLIST) $(EQUIVALENCE_DIR)/in/placed.v
+	@cp -r $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/in/hints
+	@$(EQUIVALENCE_JOB) tools/eqcheck_rtl.yaml > $(EQUIVALENCE_DIR)/rtl.yaml
+	@$(EQUIVALENCE_JOB) tools/eqcheck_layout.yaml > $(EQUIVALENCE_DIR)/layout.yaml
+	@cd $(EQUIVALENCE_DIR) && for job in rtl layout; do \
+	  $(EQUIVALENCE) --config $$job.yaml > $$job.out 2>&1; status=$$?; \
+	  echo "$$job: $$(grep -h 'Verdict' $$job.out | sed 's/.*Verdict: //' | cut -c1-100)"; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Floorplan checks: $(1) stage, $(2) checkpoint, $(3) constraints
+define run_check
+	CHECK_STAGE=$(1) FLOW_INPUT=$(2) FLOW_SDC=$(3) $(LAYOUT) -exit scripts/check_floorplan.tcl \
+	  > $(basename $(2)).$(1).check.log 2>&1; status=$$?; \
+	  grep -h "^FAIL\|^floorplan checks\|^utilization\|^Error" $(basename $(2)).$(1).check.log; exit $$status
+endef
+
+# The same on a bad input, which must fail with the message $(4)
+define expect_failure
+	CHECK_STAGE=$(1) FLOW_INPUT=$(2) FLOW_SDC=$(3) $(LAYOUT) -exit scripts/check_floorplan.tcl \
+	  > $(CHECK_DIR)/last.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL: .*$(4)" $(CHECK_DIR)/last.log; then echo "bad input caught: $(4)"; \
+	  else echo "bad input not caught: $(4)"; exit 1; fi
+endef
