@@ -1,0 +1,73 @@
+# Steps that every layout stage shares
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# Kit views at the slow corner
+proc read_kit {} {
+  global tech_lef cell_lefs macro_lefs macro_libs
+  set_thread_count $::env(THREADS)
+  read_lef $tech_lef
+  foreach file [concat $cell_lefs $macro_lefs] {
+    read_lef $file
+  }
+  foreach file [concat [corner_libs SS] $macro_libs] {
+    read_liberty $file
+  }
+}
+
+# Constraints, wire values and barred cells
+proc read_constraints {} {
+  global platform_dir dont_use_cells
+  read_sdc $::env(FLOW_SDC)
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+# Previous stage
+proc read_stage {} {
+  global signal_layers clock_layers
+  read_kit
+  read_db $::env(FLOW_INPUT)
+  read_constraints
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Checkpoint, with a DEF for the tools that can't read the database
+proc write_stage {} {
+  write_db $::env(FLOW_OUTPUT).odb
+  write_def $::env(FLOW_OUTPUT).def
+}
+
+# Clock port that a clock pin reaches through clock gates and buffers
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}

@@ -1,0 +1,34 @@
+# Electrical repair and detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage
+
+# Repair
+# This buffers scan_en, the test input and the other long nets that the
+# stitched chains and the port buffers left over their slew and load limits.
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+set reports $::env(FLOW_OUTPUT)
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $reports.paths.txt
+report_checks -path_delay max -group_path_count 100 -sort_by_slack -format end > $reports.ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.txt
+
+write_stage
+
+# Netlist for the equivalence check, without the taps, which have no function
+write_verilog -remove_cells $tap_cell $::env(FLOW_OUTPUT).v
+
+# Congestion estimate
+# A trial global route after the checkpoint gives the usage of each layer.
+global_route -allow_congestion -verbose

@@ -1,0 +1,18 @@
+# Global placement, timing-driven
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage
+
+# Port buffers
+# Each switching port gets a buffer of its own near its pin.
+buffer_ports
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_stage

@@ -1,0 +1,70 @@
+# Kit and flow settings, by stage
+
+# Kit
+if {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_names {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+set macro_lefs [lmap name $macro_names { string cat $lef_dir/$name.lef }]
+set macro_libs [lmap name $macro_names { string cat $lib_dir/$name.lib }]
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Liberty of the three thresholds at one corner (SS, TT or FF), RVT first
+set thresholds {RVT LVT SLVT}
+proc corner_libs {corner} {
+  global lib_dir thresholds
+  set files {}
+  foreach flavor $thresholds {
+    lappend files \
+      $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# Synthesis
+# Every flop must have a scan twin (DFFHQN to SDFH), so the flops with Q, the
+# falling-edge flops and the latches are barred. Scan flops come in by swap,
+# and ICGx1 is the only clock gate. The x1p and xp cells crowd pins.
+set clock_gate_cell ICGx1_ASAP7_75t_R
+set synchronizer_modules {isv_sync isv_reset_sync}
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* SDF*
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+}
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 1.4
+set core_margin 2.16
+set macro_channel 9.0
+set macro_halo 2.0
+
+# Placement
+set place_density 0.60
+
+# Scan
+# Chains 0 to 14 hold the core registers and chain 15 the APB registers, as
+# the constraints of the test ports assume.
+set scan_chains {clk {0 14} pclk {15 15}}
+
+# Routing
+# Signals stay on M1 to M7, and M1 holds the cell pins and rails, so routes
+# start on M2. Clocks keep to M4 and above. M8 and M9 carry the supply mesh.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
