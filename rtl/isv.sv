@@ -2,7 +2,7 @@
 module isv
   import isv_pkg::*;
 #(
-  parameter int RESEND_ENTRIES = 16
+  parameter int RESEND_ENTRIES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
