@@ -24,8 +24,9 @@ case, how the specification now avoids it, and the run that covers it.
      - Every per-session field read in stage I is forwarded from every writer
        in flight, newest first, as the bypass table in the specification's
        section Pipeline lists.
-     - ``+test=same_session_burst``, ``+test=posdup_recent``,
-       ``+test=reverse_pair``, and the pipeline model
+     - bench runs ``+test=forwarding`` (streams, possible duplicates at d =
+       -1 and -2, 101 then 100) and ``+test=gaps`` (stash case), and the
+       pipeline model
    * - R2
      - Forwarding broke across a stall. With 100 in M and 101 in T when
        ``out_ready`` fell for ten cycles, 100 wrote back and left while 101's
@@ -35,8 +36,8 @@ case, how the specification now avoids it, and the run that covers it.
      - The stalls are listed exactly. A message stalled in I reads again, one
        stalled in T keeps the state that it settled, and a full egress skid
        stalls I, T and M.
-     - ``+test=egress_pause``, ``+test=release_behind``, and the pipeline
-       model
+     - bench run ``+test=forwarding`` (pauses behind streams and releases),
+       and the pipeline model
    * - R3
      - Every hold at the request mark made a request. With 100 lost and 101 to
        108 arriving, 102 to 108 each took a tag for nothing, and a hold at
@@ -44,7 +45,8 @@ case, how the specification now avoids it, and the run that covers it.
      - high
      - A request is due only for a missing position, and a held position is
        never missing (section Gap tracking, example 1).
-     - ``+test=single_loss``, ``+test=spaced_losses``
+     - bench run ``+test=gaps`` (worked examples 1 to 5, single and spaced
+       losses)
    * - R4
      - A dropped number could stay unrequested. With 101 to 108 held and 100
        requested, 109 to 500 were dropped beyond the window during the round
@@ -56,8 +58,8 @@ case, how the specification now avoids it, and the run that covers it.
        highest dropped number. A no-slot drop clears its requested bit and
        raises need past it. Entries carry a first and a last number
        (``rr_last``).
-     - ``+test=beyond_burst``, ``+test=hold_full_resend``, and the message
-       model's deadlock check
+     - bench runs ``+test=gaps`` (examples 2 to 5) and ``+test=overload``,
+       and the message model's deadlock check
    * - R5
      - Registered handshake inputs broke both handshakes. ``rr_req`` stayed
        high with tag 3 in the cycle after its acknowledge, which the host
@@ -68,7 +70,7 @@ case, how the specification now avoids it, and the run that covers it.
        ``out_ready`` drives the egress clock-gate enables directly. Only the
        stall uses a registered copy.
      - the request and acknowledge assertions in every bench run,
-       ``+test=egress_random_ready`` with its throughput figure
+       ``+test=traffic`` with random ``out_ready`` and its throughput check
    * - R6
      - The hold write in stage T was too long. The tracker RAM read of 240 ps,
        the forwarding mux, a 32-bit range test, a 90 um drive to the macros,
@@ -102,7 +104,7 @@ case, how the specification now avoids it, and the run that covers it.
        register file's model has the wrong pins.
      - medium
      - We write our own behavioural models of all three macros.
-     - ``+test=slot_reuse``, ``+test=ring_reuse``
+     - bench run ``+test=overload`` (slots and ring words reused)
    * - S1
      - A requested number whose resend arrived before the gap in front of it
        filled was dropped beyond the window again, and nothing asked for it
@@ -111,7 +113,7 @@ case, how the specification now avoids it, and the run that covers it.
      - The redo bit. When E next advances with redo set, requested and
        covered clear and the whole range is asked for again (section Gap
        tracking, example 3).
-     - ``+test=resend_early_beyond``
+     - bench run ``+test=gaps`` (example 3)
    * - S2
      - The six-entry stash record could overflow during a release, while
        released messages passed to D4 and a message waited in T, so a stale
@@ -120,14 +122,14 @@ case, how the specification now avoids it, and the run that covers it.
      - The record depth ``STASH_RECORD`` is derived from the pipeline,
        counting the released messages that pass during a stall in T. Its
        value is 10.
-     - ``+test=release_stash``
+     - bench run ``+test=gaps`` (stash case)
    * - S3
      - A beyond-window gap found while every tag was busy was forgotten.
      - high
      - The need count keeps the gap and the waiting bit marks the session.
        When a tag frees, a deferred request transaction asks for the range
        (section Gap tracking, example 5).
-     - ``+test=tags_busy_beyond``
+     - bench run ``+test=gaps`` (example 5)
    * - S4
      - One lost message in a busy session took every tag, because each later
        beyond drop made a request of its own.
@@ -135,10 +137,10 @@ case, how the specification now avoids it, and the run that covers it.
      - The covered count. While a beyond request is open, later drops above
        it only raise need and join the next request as one range (section Gap
        tracking, example 2).
-     - ``+test=busy_session_loss``
+     - bench run ``+test=gaps`` (example 2)
    * - S5
      - A no-slot drop asked again for numbers that were still open.
      - medium
      - The requested mask. A no-slot drop clears only its own bit, so only
        that number is asked for again (section Gap tracking, example 4).
-     - ``+test=hold_full_resend``
+     - bench run ``+test=gaps`` (example 4)

@@ -677,8 +677,8 @@ one hold macro, 3 mW               4.3 mA
 one other macro, 2 mW              2.9 mA
 all ten macros, 24 mW              34 mA
 hold row, 12 mW                    17 mA
-standard cells                     **(to be measured)** from the workload
-                                   activity
+standard cells                     not measured yet: it follows from the
+                                   workload's activity on the routed layout
 =================================  ==========================================
 
 The hold row is the densest load. About six feed points stand over and beside
@@ -696,8 +696,9 @@ RTL with ``scan_out`` tied low there, so the layout and the RTL have the same
 ports.
 
 Each chain holds the flops of one clock domain, so the few ``pclk`` flops make
-one chain and the ``clk`` flops the other fifteen. The chain length is
-**(to be measured)** at the first scan insertion.
+one chain and the ``clk`` flops the other fifteen. At ``RESEND_ENTRIES`` = 8
+the fifteen ``clk`` chains hold 1,187 or 1,188 flops each and the ``pclk``
+chain 698, 18,517 scan flops in all (run P2).
 
 SDFH has no reset pin. Every flop therefore takes a synchronous reset, so that
 it can be a scan flop. Only the reset synchronizer flops reset asynchronously,
@@ -738,10 +739,19 @@ corrected here. Nothing is padded or cut.
 =================================  ==========================================
 Measured                           Value
 =================================  ==========================================
-``RESEND_ENTRIES``                 **(to be measured)**
-synthesized cells                  **(to be measured)**
-placed cells                       **(to be measured)**
+first synthesis, 16 entries        57,884 cells, 19,321 registers (run P1)
+``RESEND_ENTRIES``                 8
+synthesized cells at 8 entries     54,972, 18,529 registers (run P2)
+placed cells at 8 entries          73,758 without the 6,939 tap cells (P2)
 =================================  ==========================================
+
+Eight entries is the accepted setting nearest the planned size, and the
+design is still well above it, so the planned size is corrected to about
+74,000 placed cells. The estimate above missed two things. Each of the 18,529
+flops is a DFFHQN with only an inverted output, so synthesis puts an inverter
+behind most of them (19,352 inverters at placement), and timing and slew
+repair add about 10,600 buffers. The block keeps every cell for its function,
+so nothing is cut to reach the old figure.
 
 Known risks
 -----------
