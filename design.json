@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/isv_func.sdc",
-      "constraints/isv_shift.sdc"
+      "constraints/isv_func.sdc"
     ]
   },
   "goal": {

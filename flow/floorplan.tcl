@@ -103,11 +103,14 @@ place_row $digest_macros $digest_x $digest_y R0
 lassign [macro_size [lindex $table_macros 0]] table_width table_height
 set stage_t_width 20.0
 set table_x [expr {$hold_x - $stage_t_width - $table_width}]
-set table_y [expr {$core_ly + ($core_height - 2 * $table_height - $macro_channel) / 2}]
+# The pitch is a whole number of 2.16 um steps, so both tables stay on the
+# grid and the channel between them stays near macro_channel.
+set table_y [snap [expr {$core_ly + ($core_height - 2 * $table_height - $macro_channel) / 2}] 2.16]
+set table_pitch [expr {2.16 * round(($table_height + $macro_channel) / 2.16)}]
 foreach inst [lreverse $table_macros] {
-  place_macro -macro_name [$inst getName] -location [list [snap $table_x 0.432] [snap $table_y 2.16]] -orientation MY
+  place_macro -macro_name [$inst getName] -location [list [snap $table_x 0.432] $table_y] -orientation MY
   $inst setPlacementStatus FIRM
-  set table_y [expr {$table_y + $table_height + $macro_channel}]
+  set table_y [expr {$table_y + $table_pitch}]
 }
 
 # Taps and keep-outs
