@@ -126,6 +126,8 @@ package isv_bench_pkg;
     bit latency_on = 0;
     int latency_max = -1;
     longint egress_count = 0;
+    longint ingress_cycle = 0;
+    longint out_valid_cycle = -1;
 
     // APB driver
     apb_request_t apb_queue[$];
@@ -233,6 +235,27 @@ package isv_bench_pkg;
       position = $urandom_range(beat.len - 1);
       beat.data[position*8 +: 8] = beat.data[position*8 +: 8] ^ 8'(1 << $urandom_range(7));
       return beat;
+    endfunction
+
+    // Copy of a possible duplicate whose CRC-32C differs from the original's
+    // in bit k alone. A change c of the last four bytes changes the CRC by c
+    // carried through 32 zero bits, so we carry bit k back through 32 zero
+    // bits to find c.
+    function beat_t digest_bit_changed(beat_t beat, int k);
+      bit [31:0] change;
+      bit [31:0] folded;
+      beat_t copy;
+      change = 32'h1 << k;
+      repeat (32) begin
+        folded = change[31] ? change ^ 32'h82F6_3B78 : change;
+        change = {folded[30:0], change[31]};
+      end
+      copy = beat;
+      copy.data[(beat.len - 4) * 8 +: 32] = beat.data[(beat.len - 4) * 8 +: 32] ^ change;
+      copy.posdup = 1;
+      check((model.crc32c(copy.data, copy.len) ^ model.crc32c(beat.data, beat.len)) == 32'h1 << k,
+            $sformatf("bench: the change for digest bit %0d of a %0d-byte message is wrong", k, beat.len));
+      return copy;
     endfunction
 
     task wait_cycles(int count);
@@ -406,10 +429,12 @@ package isv_bench_pkg;
         if (vif.in_valid && vif.in_ready) begin
           if (model_checking) void'(model.accept(driven_beat));
           ingress_count++;
+          ingress_cycle = cycle;
           driven_valid = 0;
         end
 
         // Egress
+        if (vif.out_valid && out_valid_cycle < 0) out_valid_cycle = cycle;
         if (vif.out_valid && vif.out_ready) begin
           egress_count++;
           if (model_checking) begin
@@ -872,6 +897,28 @@ package isv_bench_pkg;
       $display("FIGURE inorder_latency_cycles %0d", latency);
       check(latency >= 1 && latency <= 9, $sformatf("in-order latency is %0d cycles, the limit is 9", latency));
 
+      // Lone messages again with out_ready low, since out_valid must not wait for it
+      for (int i = 0; i < 4; i++) begin
+        int s;
+        int waited;
+        s = $urandom_range(SESSIONS - 1);
+        sink_pause = 1;
+        out_valid_cycle = -1;
+        send(s, next_seq[s], 0, 24);
+        next_seq[s]++;
+        wait_sent();
+        waited = 0;
+        while (out_valid_cycle < 0 && waited < 40) begin
+          @(posedge vif.clk);
+          waited++;
+        end
+        check(out_valid_cycle - ingress_cycle == latency,
+              $sformatf("with out_ready low, out_valid rises %0d cycles after the beat is taken, not %0d",
+                        out_valid_cycle < 0 ? waited : out_valid_cycle - ingress_cycle, latency));
+        sink_pause = 0;
+        wait_cycles(24);
+      end
+
       // Steady in-order window: runs of one session and back-to-back sessions
       generator_mode = GEN_STEADY;
       generator_on = 1;
@@ -1114,9 +1161,11 @@ package isv_bench_pkg;
       int mark;
       int x;
       int filler;
+      int waiting_session[2];
       bit [31:0] e;
       set_host(1, 3, 0);
       model.strict_tags = 1;
+      waiting_session = '{59, 118};
 
       // Examples 1 and 2
       setup_session(1, 100);
@@ -1212,36 +1261,86 @@ package isv_bench_pkg;
       wait_quiet("example 4");
       expect_check("example 4", mark);
 
-      // Example 5
-      x = 59;
-      setup_session(x, 100);
-      for (int s = 60; s < 60 + entries; s++) setup_session(s, 0);
-      mark = dut_requests.size();
-      expect_clear();
-      for (int s = 60; s < 60 + entries; s++) begin
-        for (bit [31:0] seq = 0; seq < 20; seq++) lose(s, seq);
-        send(s, 20, 0, 4);
-        expect_add(s, 0, 20);
+      // Example 5, for a session low and one high in the number range
+      foreach (waiting_session[i]) begin
+        x = waiting_session[i];
+        setup_session(x, 100);
+        for (int s = 60; s < 60 + entries; s++) setup_session(s, 0);
+        mark = dut_requests.size();
+        expect_clear();
+        for (int s = 60; s < 60 + entries; s++) begin
+          for (bit [31:0] seq = 0; seq < 20; seq++) lose(s, seq);
+          send(s, 20, 0, 4);
+          expect_add(s, 0, 20);
+        end
+        wait_sent();
+        wait_cycles(40);
+        for (bit [31:0] seq = 100; seq < 120; seq++) lose(x, seq);
+        send(x, 120, 0, 4);
+        wait_sent();
+        wait_cycles(40);
+        check(model.waiting[x], "example 5: the model does not mark the session waiting");
+        check_status(x, "example 5, every tag busy");
+        expect_check("example 5, every tag busy", mark);
+        send_range(60, 0, 20, 1, 0);
+        wait_sent();
+        wait_cycles(40);
+        expect_add(x, 100, 120);
+        expect_check("example 5, deferred request", mark);
+        check_status(x, "example 5, deferred request");
+        send_range(x, 100, 120, 1, 0);
+        for (int s = 61; s < 60 + entries; s++) send_range(s, 0, 20, 1, 0);
+        wait_quiet("example 5");
+        expect_check("example 5", mark);
       end
-      wait_sent();
-      wait_cycles(40);
-      for (bit [31:0] seq = 100; seq < 120; seq++) lose(x, seq);
-      send(x, 120, 0, 4);
-      wait_sent();
-      wait_cycles(40);
-      check(model.waiting[x], "example 5: the model does not mark the session waiting");
-      check_status(x, "example 5, every tag busy");
-      expect_check("example 5, every tag busy", mark);
-      send_range(60, 0, 20, 1, 0);
-      wait_sent();
-      wait_cycles(40);
-      expect_add(x, 100, 120);
-      expect_check("example 5, deferred request", mark);
-      check_status(x, "example 5, deferred request");
-      send_range(x, 100, 120, 1, 0);
-      for (int s = 61; s < 60 + entries; s++) send_range(s, 0, 20, 1, 0);
-      wait_quiet("example 5");
-      expect_check("example 5", mark);
+
+      // A session waits with a beyond request due and every tag busy, and its
+      // window lacks only the number at p, which has been asked for. That
+      // number arrives a few cycles behind the advance that frees a tag, so
+      // the hold or the deferred request makes the beyond request.
+      for (int round = 0; round < 28; round++) begin
+        int p;
+        int used;
+        x = 70;
+        p = 1 + round / 4;
+        used = p == 1 ? 1 : 2;
+        setup_session(x, 100);
+        for (int s = 71; s < 71 + entries - used; s++) setup_session(s, 0);
+        mark = dut_requests.size();
+        expect_clear();
+        lose(x, 100);
+        lose(x, 32'(100 + p));
+        for (int q = 1; q <= 8; q++) begin
+          if (q != p) send(x, 32'(100 + q), 0, 2);
+        end
+        if (p == 1) begin
+          expect_add(x, 100, 101);
+        end else begin
+          expect_add(x, 100, 100);
+          expect_add(x, 32'(100 + p), 32'(100 + p));
+        end
+        for (int s = 71; s < 71 + entries - used; s++) begin
+          lose(s, 0);
+          send(s, 1, 0, 2);
+          expect_add(s, 0, 0);
+        end
+        send(x, 110, 0, 4);
+        wait_sent();
+        wait_cycles(40);
+        check(model.waiting[x], "hold behind a freed tag: the model does not mark the session waiting");
+        expect_check("hold behind a freed tag, every tag busy", mark);
+        send(71, 0, 1, 4);
+        send(x, 32'(100 + p), 1, round % 4);
+        wait_sent();
+        wait_cycles(40);
+        expect_add(x, 109, 110);
+        expect_check($sformatf("hold at %0d behind a freed tag", p), mark);
+        send(x, 100, 1, 4);
+        send_range(x, 109, 110, 1, 0);
+        for (int s = 72; s < 71 + entries - used; s++) send(s, 0, 1, 1);
+        wait_quiet("hold behind a freed tag");
+        expect_check("hold behind a freed tag", mark);
+      end
 
       // Digest stash: X holds 101 to 108; then in consecutive cycles Y 10, even
       // in-order messages of three other sessions, X 100 and Y 11
@@ -1489,6 +1588,25 @@ package isv_bench_pkg;
       wait_quiet("duplicates");
       check_events("duplicates", 8);
 
+      // Possible duplicates whose digest differs from the original's in one
+      // bit, for each bit and each length from 4 bytes, against the stash and
+      // the ring
+      setup_session(5, 1000);
+      for (int len = 4; len <= 64; len++) begin
+        bit [31:0] seq;
+        seq = next_seq[5];
+        beat = stored_beat(5, seq);
+        beat.len = 7'(len);
+        sent[{7'd5, seq}] = beat;
+        send(5, seq, 0, 1);
+        for (int k = 0; k < 32; k++) send_beat(digest_bit_changed(beat, k), 0);
+        send(5, seq, 1, 0);
+        next_seq[5]++;
+      end
+      wait_quiet("one digest bit");
+      check_counters("one digest bit");
+      check_events("one digest bit", 16);
+
       // Sequence numbers wrapping at 2^32
       mark = dut_requests.size();
       send(3, 32'hFFFF_FFFD, 0, 2);
@@ -1615,6 +1733,38 @@ package isv_bench_pkg;
       check_counters("after set-ups");
       command(OP_POP_EVENT, result0, result1);
       check(result1[31] == 0, "POP_EVENT of an empty FIFO is valid");
+
+      // Set-ups that reach the core while a full egress stalls the pipeline,
+      // each waiting a different number of cycles for stage I
+      setup_session(9, 32'd900);
+      for (int round = 0; round < 12; round++) begin
+        int s;
+        bit enable;
+        bit [31:0] seq;
+        s = 10 + round % 2;
+        enable = (round / 2) % 2 == 0;
+        seq = 32'(1000 * s + round);
+        sink_pause = 1;
+        for (int i = 0; i < 8; i++) begin
+          send(9, next_seq[9], 0, 0);
+          next_seq[9]++;
+        end
+        wait_cycles(12);
+        apb_write_ok(ADDR_CMD_SESSION, {23'd0, enable, 1'b0, 7'(s)});
+        apb_write_ok(ADDR_CMD_SEQ, seq);
+        apb_write_ok(ADDR_CMD, OP_SETUP);
+        wait_cycles(8 + round);
+        sink_pause = 0;
+        wait_not_busy(value, 0, "SETUP behind a stall");
+        check(!value[2], "STATUS.cmd_error is set after a SETUP behind a stall");
+        model.setup(s, seq, enable);
+        next_seq[s] = seq;
+        check_status(s, $sformatf("SETUP behind a stall, round %0d", round));
+        send(s, seq, 0, 2);
+        next_seq[s]++;
+        wait_quiet("SETUP behind a stall");
+      end
+      check_counters("set-ups behind a stall");
 
       // Every event code, popped in order
       send(5, 32'h1234 + 20, 0, 2);
