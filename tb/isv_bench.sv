@@ -1658,6 +1658,44 @@ package isv_bench_pkg;
       expect_add(4, 9000, 9000);
       expect_check("set-up with requests", mark);
 
+      // Set-up while the request in entry k is presented, for k = 1 to 3, with
+      // the entries below k left open by other sessions. The presented entry
+      // must free on its acknowledge, so the next request takes tag k again.
+      // We send nothing more to the presented session before that request, so
+      // no advance can free its entry instead.
+      for (int k = 0; k <= 3; k++) begin
+        int tag;
+        host_ack_on = 1;
+        setup_session(8 + k, 1000);
+        mark = dut_requests.size();
+        lose(8 + k, 1000);
+        send(8 + k, 1001, 0, 2);
+        wait_request(mark, 8 + k, 1000, 1000, "set-up of a presented entry");
+        tag = dut_requests.size() > mark ? dut_requests[mark].tag : -1;
+        check(tag == k, $sformatf("set-up of a presented entry: session %0d has tag %0d, expected %0d", 8 + k, tag, k));
+        wait_cycles(10);
+        if (k == 3) break;
+
+        host_ack_on = 0;
+        setup_session(12 + k, 2000);
+        mark = dut_requests.size();
+        lose(12 + k, 2000);
+        send(12 + k, 2001, 0, 2);
+        wait_request(mark, 12 + k, 2000, 2000, "set-up of a presented entry");
+        tag = dut_requests.size() > mark ? dut_requests[mark].tag : -1;
+        check(tag == k + 1, $sformatf("set-up of a presented entry: session %0d has tag %0d, expected %0d", 12 + k, tag,
+                                      k + 1));
+        setup_session(12 + k, 2000);
+        check(vif.rr_req && vif.rr_tag == 5'(k + 1),
+              $sformatf("set-up of presented entry %0d: the request did not hold", k + 1));
+        host_ack_on = 1;
+        wait_cycles(10);
+        check(!vif.rr_req, $sformatf("set-up of presented entry %0d: the request was not acknowledged", k + 1));
+      end
+      for (int k = 0; k <= 3; k++) send(8 + k, 1000, 0, 2);
+      for (int k = 0; k < 3; k++) send_range(12 + k, 2000, 2001, 0, 2);
+      wait_quiet("set-up of a presented entry");
+
       // Set-up clears the digest history and the held messages
       send_range(0, 102, 110, 0, 0);
       wait_quiet("history before set-up");
