@@ -7,13 +7,14 @@ SIMULATOR := poppy
 
 # Synthesis: $(1) is the output folder
 define run_synthesis
-	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$(1) \
+	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(1) \
 	  $(SYNTHESIS) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 endef
 
 # Layout step: $(1) script, $(2) input, $(3) output without suffix
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 define run_layout
-	FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_SDC=$(FUNC_SDC) \
+	FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=$(LAYOUT_HOOKS) \
 	  $(LAYOUT) -exit $(1) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
 endef
 
@@ -57,7 +58,7 @@ equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 define run_check
 	CHECK_STAGE=$(1) FLOW_INPUT=$(2) FLOW_SDC=$(3) $(LAYOUT) -exit scripts/check_floorplan.tcl \
 	  > $(basename $(2)).$(1).check.log 2>&1; status=$$?; \
-	  grep -h "^FAIL\|^floorplan checks\|^utilization\|^Error" $(basename $(2)).$(1).check.log; exit $$status
+	  grep -h "^FAIL\|^floorplan checks\|^utilization\|^outline\|^Error" $(basename $(2)).$(1).check.log; exit $$status
 endef
 
 # The same on a bad input, which must fail with the message $(4)
@@ -66,4 +67,19 @@ define expect_failure
 	  > $(CHECK_DIR)/last.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q "^FAIL: .*$(4)" $(CHECK_DIR)/last.log; then echo "bad input caught: $(4)"; \
 	  else echo "bad input not caught: $(4)"; exit 1; fi
+endef
+
+# Clock checks: $(1) corner, $(2) mode, $(3) database, $(4) parasitics
+define run_clock_check
+	CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_SPEF=$(4) FLOW_INPUT=$(3) FLOW_SDC=$(FLOW_SDC) \
+	  $(LAYOUT) -exit scripts/check_clock.tcl > $(basename $(3)).clock_$(1)_$(2).log 2>&1; status=$$?; \
+	  grep -h "^FAIL\|^clock\|^Error" $(basename $(3)).clock_$(1)_$(2).log; exit $$status
+endef
+
+# The same on a bad input, which must fail with the message $(5)
+define expect_clock_failure
+	CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_SPEF=$(4) FLOW_INPUT=$(3) FLOW_SDC=$(FLOW_SDC) \
+	  $(LAYOUT) -exit scripts/check_clock.tcl > $(CHECK_DIR)/last.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL: .*$(5)" $(CHECK_DIR)/last.log; then echo "bad input caught: $(5)"; \
+	  else echo "bad input not caught: $(5)"; exit 1; fi
 endef
