@@ -12,7 +12,8 @@ export THREADS
 RTL_FILES ?= $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
 FUNC_SDC := constraints/isv_func.sdc
 SHIFT_SDC := constraints/isv_shift.sdc
-CONSTRAINTS := $(FUNC_SDC) $(SHIFT_SDC) constraints/isv_corner.sdc
+FLOW_SDC := constraints/isv_flow.sdc
+CONSTRAINTS := $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) constraints/isv_corner.sdc
 
 # The flow works at the slow corner in the functional mode, under the names
 # that sign-off gives its corners.
@@ -30,15 +31,25 @@ POWER_DIR := $(FLOW)/power
 GLOBAL_DIR := $(FLOW)/global
 STITCH_DIR := $(FLOW)/stitch
 PLACED_DIR := $(FLOW)/placed
+CTS_DIR := $(FLOW)/cts
+GROUTE_DIR := $(FLOW)/groute
+DROUTE_DIR := $(FLOW)/droute
+FILL_DIR := $(FLOW)/fill
+ECO_DIR := $(FLOW)/eco
+FINAL_DIR := $(FLOW)/final
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST := $(PLACED_DIR)/$(TOP).v
 PLACED_DEF := $(PLACED_DIR)/$(TOP).def
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS)
 
 include tools/tools.mk
+include tools/sim.mk
+LAYOUT_COMMON += $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan scan power global stitch place picture early check-floorplan \
-  check-floorplan-negative ci-signoff clean-flow
+.PHONY: all synth floorplan scan power global stitch place cts groute droute fill eco final gds picture \
+  early check-floorplan check-floorplan-negative ci-signoff clean-flow
 all: place
 
 # Content stamps
@@ -107,6 +118,123 @@ $(PLACED_DIR)/$(TOP).odb: $(PLACED_DIR)/inputs.sha
 	$(call run_layout,flow/detail_place.tcl,$(STITCH_DIR)/$(TOP).odb,$(PLACED_DIR)/$(TOP))
 	@grep "^worst slack\|^tns\|^Design area" $(PLACED_DIR)/$(TOP).log
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DIR)/$(TOP).odb
+
+# Clock tree and repair
+cts: $(CTS_DIR)/$(TOP).odb
+$(CTS_DIR)/inputs.sha: $(PLACED_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/clock_tree.tcl $(LAYOUT_COMMON))
+$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
+	$(call run_layout,flow/clock_tree.tcl,$(PLACED_DIR)/$(TOP).odb,$(CTS_DIR)/$(TOP))
+	@grep "^worst slack\|^tns\|^Design area" $(CTS_DIR)/$(TOP).log
+
+# Global routing and repair
+groute: $(GROUTE_DIR)/$(TOP).odb
+$(GROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/global_route.tcl $(LAYOUT_COMMON))
+$(GROUTE_DIR)/$(TOP).odb: $(GROUTE_DIR)/inputs.sha
+	$(call run_layout,flow/global_route.tcl,$(CTS_DIR)/$(TOP).odb,$(GROUTE_DIR)/$(TOP))
+	@grep "^worst slack\|^tns\|^Design area\|overflow" $(GROUTE_DIR)/$(TOP).log | tail -6
+
+# Detailed routing
+droute: $(DROUTE_DIR)/$(TOP).odb
+$(DROUTE_DIR)/inputs.sha: $(GROUTE_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/detail_route.tcl $(LAYOUT_COMMON))
+$(DROUTE_DIR)/$(TOP).odb: $(DROUTE_DIR)/inputs.sha
+	$(call run_layout,flow/detail_route.tcl,$(GROUTE_DIR)/$(TOP).odb,$(DROUTE_DIR)/$(TOP))
+
+# Fill
+fill: $(FILL_DIR)/$(TOP).odb
+$(FILL_DIR)/inputs.sha: $(DROUTE_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/fill.tcl $(LAYOUT_COMMON))
+$(FILL_DIR)/$(TOP).odb: $(FILL_DIR)/inputs.sha
+	$(call run_layout,flow/fill.tcl,$(DROUTE_DIR)/$(TOP).odb,$(FILL_DIR)/$(TOP))
+
+# Repair on the routed database
+eco: $(ECO_DIR)/$(TOP).odb
+$(ECO_DIR)/inputs.sha: $(FILL_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl $(LAYOUT_COMMON))
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
+	$(call run_layout,flow/eco.tcl,$(FILL_DIR)/$(TOP).odb,$(ECO_DIR)/$(TOP))
+	@grep "^worst slack\|^tns\|^Design area" $(ECO_DIR)/$(TOP).log | tail -5
+
+# Final database, DEF and netlist
+final: $(FINAL_DIR)/$(TOP).odb
+$(FINAL_DIR)/inputs.sha: $(ECO_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/final.tcl $(LAYOUT_COMMON))
+$(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha
+	$(call run_layout,flow/final.tcl,$(ECO_DIR)/$(TOP).odb,$(FINAL_DIR)/$(TOP))
+$(FINAL_DEF): $(FINAL_DIR)/$(TOP).odb
+
+# GDS
+# KLayout merges the cells' layouts into the final DEF. The SRAMs have no
+# layout and stay black boxes, so their empty cells are allowed. Its
+# technology file names the LEF files by absolute path, since a relative one
+# counts from the DEF's folder and the vias would be lost.
+PLATFORM_DIR := $(shell echo 'source flow/settings.tcl; puts $$platform_dir' | tclsh)
+LAYOUT_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+CELL_GDS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[RL]_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)
+gds: $(FINAL_GDS)
+$(FINAL_DIR)/klayout.lyt: flow/settings.tcl
+	@mkdir -p $(dir $@)
+	python3 $(PLATFORM_DIR)/../../util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(LAYOUT_LEFS) --reference-dir $(abspath $(FINAL_DIR)) > $(FINAL_DIR)/klayout.log 2>&1
+$(FINAL_GDS): $(FINAL_DEF) $(FINAL_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(FINAL_DEF) \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(PLATFORM_DIR)/../../util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@grep "ERROR\|WARNING" $(FINAL_DIR)/gds.log | head -5
+
+# Parasitics of the final layout
+FINAL_SPEF := $(FINAL_DIR)/$(TOP)_rc.spef
+$(FINAL_SPEF): $(FINAL_DIR)/$(TOP).odb flow/extract.tcl
+	$(call run_layout,flow/extract.tcl,$(FINAL_DIR)/$(TOP).odb,$(FINAL_DIR)/$(TOP)_rc)
+
+# Targets that sign-off does not measure
+# Clock insertion, skew and slew at each corner and mode, the trunk's layers,
+# the share of SLVT cells, and the outline and utilization at the floorplan.
+CORNERS := SS FF
+MODES := func shift
+.PHONY: check-targets check-targets-negative signoff
+check-targets: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) $(FINAL_DEF) $(FLOORPLAN_DIR)/$(TOP).odb
+	@status=0; \
+	for corner in $(CORNERS); do for mode in $(MODES); do \
+	  $(MAKE) -s clock-check CLOCK_CORNER=$$corner CLOCK_MODE=$$mode || status=1; \
+	done; done; \
+	python3 scripts/check_trunk.py $(FINAL_DEF) || status=1; \
+	python3 scripts/check_threshold.py $(FINAL_DIR)/$(TOP).v || status=1; \
+	$(MAKE) -s check-outline || status=1; \
+	exit $$status
+
+.PHONY: clock-check check-outline
+clock-check:
+	$(call run_clock_check,$(CLOCK_CORNER),$(CLOCK_MODE),$(FINAL_DIR)/$(TOP).odb,$(FINAL_SPEF))
+check-outline: $(FLOORPLAN_DIR)/$(TOP).odb
+	$(call run_check,floorplan,$(FLOORPLAN_DIR)/$(TOP).odb,$(FUNC_SDC))
+
+# Each bad input must fail its check with its own message.
+check-targets-negative: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) $(FINAL_DEF) $(FLOORPLAN_DIR)/$(TOP).odb
+	@mkdir -p $(CHECK_DIR)
+	$(call run_layout,tests/cases/weak_trunk.tcl,$(FINAL_DIR)/$(TOP).odb,$(CHECK_DIR)/weak_trunk)
+	$(call expect_clock_failure,SS,func,$(CHECK_DIR)/weak_trunk.odb,$(FINAL_SPEF),clock clk slew)
+	$(call expect_clock_failure,SS,func,$(CHECK_DIR)/weak_trunk.odb,$(FINAL_SPEF),clock clk insertion)
+	sed -e '/NONDEFAULTRULE clock_trunk/,/;/s/\(ROUTED\|NEW\) M[67] /\1 M4 /g' $(FINAL_DEF) > $(CHECK_DIR)/low_trunk.def
+	@if python3 scripts/check_trunk.py $(CHECK_DIR)/low_trunk.def | grep -q "^FAIL: .*under 95%"; then \
+	  echo "bad input caught: trunk under 95%"; else echo "bad input not caught: trunk under 95%"; exit 1; fi
+	sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FINAL_DIR)/$(TOP).v > $(CHECK_DIR)/slvt.v
+	@if python3 scripts/check_threshold.py $(CHECK_DIR)/slvt.v | grep -q "^FAIL: SLVT"; then \
+	  echo "bad input caught: SLVT over 35%"; else echo "bad input not caught: SLVT over 35%"; exit 1; fi
+	$(call run_layout,tests/cases/short_core.tcl,$(FLOORPLAN_DIR)/$(TOP).odb,$(CHECK_DIR)/short_core)
+	$(call expect_failure,floorplan,$(CHECK_DIR)/short_core.odb,$(FUNC_SDC),the core is)
+
+# Sign-off
+# The project's own checks and the full sign-off run, from a clean checkout
+# to GDS. Both always run, and either failing fails the target.
+signoff: $(FINAL_GDS) $(FINAL_SPEF)
+	@status=0; \
+	$(MAKE) -s check-targets check-targets-negative || status=1; \
+	$(MAKE) -s scan-shift scan-shift-negative reset-x reset-x-negative || status=1; \
+	signoff run signoff/isv.toml || status=1; \
+	exit $$status
 
 # Picture of the placed layout
 picture: doc/layout.png

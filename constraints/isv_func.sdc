@@ -7,9 +7,10 @@ set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# test_mode is held low in operation. scan_en stays free, so its own paths and
-# the shift paths are timed here as well.
+# Both test controls are held low in operation.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is low whenever the core runs. The shift mode times the chains.
+set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] isv_corner.sdc]
 

@@ -2,16 +2,39 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# Kit views at the slow corner
-proc read_kit {} {
+# Tool hooks
+# The make include may name a file that adds options of the layout tool's own
+# to some commands.
+set tool_options [dict create]
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+proc tool_options {command} {
+  if {[dict exists $::tool_options $command]} {
+    return [dict get $::tool_options $command]
+  }
+  return {}
+}
+
+# Kit views at the slow corner, or at each corner given
+proc read_kit {{corners SS}} {
   global tech_lef cell_lefs macro_lefs macro_libs
   set_thread_count $::env(THREADS)
   read_lef $tech_lef
   foreach file [concat $cell_lefs $macro_lefs] {
     read_lef $file
   }
-  foreach file [concat [corner_libs SS] $macro_libs] {
-    read_liberty $file
+  if {[llength $corners] == 1} {
+    foreach file [concat [corner_libs $corners] $macro_libs] {
+      read_liberty $file
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [concat [corner_libs $corner] $macro_libs] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -24,9 +47,9 @@ proc read_constraints {} {
 }
 
 # Previous stage
-proc read_stage {} {
+proc read_stage {{corners SS}} {
   global signal_layers clock_layers
-  read_kit
+  read_kit $corners
   read_db $::env(FLOW_INPUT)
   read_constraints
   set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -75,10 +75,13 @@ dict for {port span} $scan_chains {
 }
 
 # Test input buffers
+# Their names keep no brackets. A parasitics file reads those as a bus index,
+# and sign-off's timing then found these nets without wires.
 foreach bterm [$block getBTerms] {
   if {[string match {scan_in*} [$bterm getName]]} {
+    set name [string map {[ _ ] {}} [$bterm getName]]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] \
-      -buffer_name [$bterm getName]_buffer -net_name [$bterm getName]_buffered
+      -buffer_name ${name}_buffer -net_name ${name}_buffered
   }
 }
 

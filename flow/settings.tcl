@@ -62,9 +62,32 @@ set place_density 0.60
 # the constraints of the test ports assume.
 set scan_chains {clk {0 14} pclk {15 15}}
 
+# Clock tree
+# The trunk and the upper levels of the tree route on M6 and M7, the layers
+# with the lowest resistance below the mesh. Trunk cells are the strongest LVT
+# buffers, and the leaf levels use the middle sizes of the same threshold. A
+# clock gate drives at most 8 registers within 12 um, and a balance buffer in
+# front of a tap adds about 20 ps.
+set trunk_layers M6-M7
+set trunk_buffer BUFx24_ASAP7_75t_L
+set tap_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_taps 36
+set clock_slew_aim 45
+set clock_skew_aim 50
+set gate_span 12.0
+set gate_fanout 8
+set balance_buffer BUFx2_ASAP7_75t_L
+set balance_step 25
+set balance_rounds 10
+
 # Routing
 # Signals stay on M1 to M7, and M1 holds the cell pins and rails, so routes
-# start on M2. Clocks keep to M4 and above. M8 and M9 carry the supply mesh.
+# start on M2. Clock nets above the leaves take the trunk layers. M8 and M9
+# carry the supply mesh.
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers $trunk_layers
 set supply_layers {M8 M9}
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -208,8 +208,13 @@ foreach {kind range} [list signal $signal_layers clock $clock_layers] {
   }
 }
 
-# Utilization at the floorplan
+# Outline and utilization at the floorplan
 if {$stage eq "floorplan"} {
+  set aspect [expr {double([$core dx]) / [$core dy]}]
+  puts [format "outline of the core: %.2f x %.2f um, %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
+  if {abs($aspect - $core_aspect) > 0.02} {
+    fail [format "the core is %.3f:1, not %.1f:1" $aspect $core_aspect]
+  }
   set area 0.0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} continue

@@ -1,18 +1,55 @@
 # Sign-off of isv, flat on ASAP7
 include = "signoff/isv.limits.toml"
 design = "design.json"
+# The flat layout of about 87,000 cells takes the tools longer than their
+# default time-outs.
+patience = 2
 
 [files]
 synth = "build/flow/synth/isv.v"
-def = "build/flow/placed/isv.def"
+def = "build/flow/final/isv.def"
+gds = "build/flow/final/isv.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/isv_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/isv_shift.sdc"]
+# Supply feed points
+# Bumps on a 50 um grid for each rail, the VSS grid 25 um off the VDD grid in
+# both directions, each over an M9 strap of its own net. A bump's pad is
+# 16 um wide, so it feeds its strap at three points 8 um apart.
+[power]
+sources.VDD = [
+  ["M9", 9.36, 22.0], ["M9", 9.36, 30.0], ["M9", 9.36, 38.0],
+  ["M9", 59.36, 22.0], ["M9", 59.36, 30.0], ["M9", 59.36, 38.0],
+  ["M9", 109.36, 22.0], ["M9", 109.36, 30.0], ["M9", 109.36, 38.0],
+  ["M9", 159.36, 22.0], ["M9", 159.36, 30.0], ["M9", 159.36, 38.0],
+  ["M9", 209.36, 22.0], ["M9", 209.36, 30.0], ["M9", 209.36, 38.0],
+  ["M9", 9.36, 72.0], ["M9", 9.36, 80.0], ["M9", 9.36, 88.0],
+  ["M9", 59.36, 72.0], ["M9", 59.36, 80.0], ["M9", 59.36, 88.0],
+  ["M9", 109.36, 72.0], ["M9", 109.36, 80.0], ["M9", 109.36, 88.0],
+  ["M9", 159.36, 72.0], ["M9", 159.36, 80.0], ["M9", 159.36, 88.0],
+  ["M9", 209.36, 72.0], ["M9", 209.36, 80.0], ["M9", 209.36, 88.0],
+  ["M9", 9.36, 122.0], ["M9", 9.36, 130.0], ["M9", 9.36, 138.0],
+  ["M9", 59.36, 122.0], ["M9", 59.36, 130.0], ["M9", 59.36, 138.0],
+  ["M9", 109.36, 122.0], ["M9", 109.36, 130.0], ["M9", 109.36, 138.0],
+  ["M9", 159.36, 122.0], ["M9", 159.36, 130.0], ["M9", 159.36, 138.0],
+  ["M9", 209.36, 122.0], ["M9", 209.36, 130.0], ["M9", 209.36, 138.0],
+]
+sources.VSS = [
+  ["M9", 31.16, 2.7], ["M9", 31.16, 5.0], ["M9", 31.16, 13.0],
+  ["M9", 81.16, 2.7], ["M9", 81.16, 5.0], ["M9", 81.16, 13.0],
+  ["M9", 131.16, 2.7], ["M9", 131.16, 5.0], ["M9", 131.16, 13.0],
+  ["M9", 181.16, 2.7], ["M9", 181.16, 5.0], ["M9", 181.16, 13.0],
+  ["M9", 31.16, 47.0], ["M9", 31.16, 55.0], ["M9", 31.16, 63.0],
+  ["M9", 81.16, 47.0], ["M9", 81.16, 55.0], ["M9", 81.16, 63.0],
+  ["M9", 131.16, 47.0], ["M9", 131.16, 55.0], ["M9", 131.16, 63.0],
+  ["M9", 181.16, 47.0], ["M9", 181.16, 55.0], ["M9", 181.16, 63.0],
+  ["M9", 31.16, 97.0], ["M9", 31.16, 105.0], ["M9", 31.16, 113.0],
+  ["M9", 81.16, 97.0], ["M9", 81.16, 105.0], ["M9", 81.16, 113.0],
+  ["M9", 131.16, 97.0], ["M9", 131.16, 105.0], ["M9", 131.16, 113.0],
+  ["M9", 181.16, 97.0], ["M9", 181.16, 105.0], ["M9", 181.16, 113.0],
+  ["M9", 31.16, 147.0], ["M9", 31.16, 155.0], ["M9", 31.16, 161.0],
+  ["M9", 81.16, 147.0], ["M9", 81.16, 155.0], ["M9", 81.16, 161.0],
+  ["M9", 131.16, 147.0], ["M9", 131.16, 155.0], ["M9", 131.16, 161.0],
+  ["M9", 181.16, 147.0], ["M9", 181.16, 155.0], ["M9", 181.16, 161.0],
+]
 
 # Macros, with our own simulation models
 [[macro]]
@@ -50,3 +87,14 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets, released through isv_reset_sync in their own domains"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "the APB slave has no wait states, so apb_pready is tied high and every access takes two cycles"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the two low bits of the byte address are not decoded"

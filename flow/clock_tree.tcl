@@ -1,0 +1,527 @@
+# Clock trunk, leaf trees and timing repair after the tree
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Both corners are loaded, so that hold repair at the fast corner sees the
+# setup paths of the slow one. The flow's derates are the slow corner's at
+# both, which makes the capture clock at the fast corner 2% later than
+# sign-off takes it, on the safe side for hold.
+read_stage {SS FF}
+
+# The platform prices clock wires at about 51 ohm/um. We price them as M6,
+# the trunk's layer, until the tree is routed.
+set_wire_rc -clock -layer M6
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+proc centre {box} {
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Macro rows
+set hold_top 0
+set hold_boxes {}
+set digest_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch -- [[$inst getMaster] getName] {
+    fakeram_256x128 {
+      set hold_top [expr {max($hold_top, [$box yMax])}]
+      lappend hold_boxes [list [um [$box xMin]] [um [$box xMax]]]
+    }
+    fakeram_256x64 {
+      set digest_bottom [expr {min($digest_bottom, [$box yMin])}]
+    }
+  }
+}
+set hold_boxes [lsort -real -index 0 $hold_boxes]
+set spine_y [expr {[um [expr {($hold_top + $digest_bottom) / 2}]]}]
+
+# Macro clock pins
+# The tree builder would put the SRAMs on a tree of their own, clocked well
+# before the registers around them, so we take their clock pins off the clock
+# now and hang them on the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_pins {}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_pins $iterm
+    $iterm disconnect
+  } else {
+    lappend sinks [list $iterm {*}[centre [[$iterm getInst] getBBox]]]
+  }
+}
+puts "clock tree: [llength $sinks] sinks on clk, [llength $macro_pins] macro clock pins taken off"
+
+# Tap clusters
+# The sinks of clk are grouped around taps by k-means, started from a grid of
+# at least clock_taps points over the core, and each tap buffer stands at the
+# centre of its group.
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set core_ux [um [$core xMax]]
+set core_uy [um [$core yMax]]
+set columns [expr {int(ceil(sqrt($clock_taps * 1.4)))}]
+set rows [expr {int(ceil(double($clock_taps) / $columns))}]
+set centres {}
+for {set i 0} {$i < $columns} {incr i} {
+  for {set j 0} {$j < $rows} {incr j} {
+    lappend centres [list [expr {$core_lx + ($i + 0.5) * ($core_ux - $core_lx) / $columns}] \
+      [expr {$core_ly + ($j + 0.5) * ($core_uy - $core_ly) / $rows}]]
+  }
+}
+for {set round 0} {$round < 20} {incr round} {
+  set members [lrepeat [llength $centres] {}]
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set best 0
+    set best_distance 1e9
+    set k 0
+    foreach point $centres {
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$distance < $best_distance} {
+        set best $k
+        set best_distance $distance
+      }
+      incr k
+    }
+    lset members $best [concat [lindex $members $best] [list $sink]]
+  }
+  set moved {}
+  set kept {}
+  foreach group $members point $centres {
+    if {[llength $group] == 0} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $group {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    lappend moved [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    lappend kept $group
+  }
+  set centres $moved
+}
+set members $kept
+
+# Cells of the trunk
+# A cell goes on the row site nearest to the point asked for, and detailed
+# placement moves the cells that it covers.
+proc place_cell {name master x y} {
+  global block db dbu
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set best ""
+  set best_distance 1e18
+  set px [expr {round($x * $dbu) - $width / 2}]
+  set py [expr {round($y * $dbu) - $height / 2}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set cx [expr {max([$box xMin], min([$box xMax] - $width, $px))}]
+    set cx [expr {[$box xMin] + $site * (($cx - [$box xMin]) / $site)}]
+    set distance [expr {abs($cx - $px) + abs([$box yMin] - $py)}]
+    if {$distance < $best_distance} {
+      set best [list $cx [$box yMin] [$row getOrient]]
+      set best_distance $distance
+    }
+  }
+  lassign $best cx cy orient
+  $inst setOrient $orient
+  $inst setLocation $cx $cy
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+proc drive {inst net_name} {
+  global block
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Clock gates across taps
+# A gate whose registers lie apart, near different taps or spread beyond the
+# reach of its own weak drive, is split into copies, one beside each compact
+# group of its registers and clocked from that group's tap. A gate that
+# stands away from its registers, or that repair buffered, is rebuilt the same
+# way beside them, without those buffers.
+proc nearest_centre {x y} {
+  set best 0
+  set best_distance 1e9
+  set k 0
+  foreach point $::centres {
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$distance < $best_distance} {
+      set best $k
+      set best_distance $distance
+    }
+    incr k
+  }
+  return $best
+}
+proc gated_registers {net} {
+  set registers {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lassign [gated_registers [[$inst findITerm Y] getNet]] more inner
+      lappend registers {*}$more
+      lappend buffers $inst {*}$inner
+    } else {
+      lappend registers $iterm
+    }
+  }
+  list $registers $buffers
+}
+proc compact_groups {registers} {
+  set points [lmap register $registers { list $register {*}[centre [[$register getInst] getBBox]] }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] < 2 || ($dx + $dy <= $::gate_span && [llength $points] <= $::gate_fanout)} {
+    return [list $registers]
+  }
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  concat [compact_groups [lmap point [lrange $sorted 0 [expr {$half - 1}]] { lindex $point 0 }]] \
+    [compact_groups [lmap point [lrange $sorted $half end] { lindex $point 0 }]]
+}
+set split_gates 0
+set copies 0
+set regrouped [lrepeat [llength $centres] {}]
+foreach group $members {
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    set inst [$iterm getInst]
+    set home [nearest_centre [lindex $sink 1] [lindex $sink 2]]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      lset regrouped $home [concat [lindex $regrouped $home] [list $iterm]]
+      continue
+    }
+    lassign [gated_registers [[$inst findITerm GCLK] getNet]] registers buffers
+    set by_tap [dict create]
+    foreach register $registers {
+      lassign [centre [[$register getInst] getBBox]] x y
+      dict lappend by_tap [nearest_centre $x $y] $register
+    }
+    set parts {}
+    dict for {part tap_registers} $by_tap {
+      foreach group [compact_groups $tap_registers] {
+        lappend parts $part $group
+      }
+    }
+    if {[llength $parts] == 2 && [llength $buffers] == 0} {
+      lassign [centre [$inst getBBox]] gate_x gate_y
+      set far 0
+      foreach register [lindex $parts 1] {
+        lassign [centre [[$register getInst] getBBox]] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_span} {
+          set far 1
+        }
+      }
+      if {!$far} {
+        lset regrouped $home [concat [lindex $regrouped $home] [list $iterm]]
+        continue
+      }
+    }
+    incr split_gates
+    set enable [[$inst findITerm ENA] getNet]
+    set test [[$inst findITerm SE] getNet]
+    set n 0
+    foreach {part group_registers} $parts {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach register $group_registers {
+        lassign [centre [[$register getInst] getBBox]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $group_registers]
+      set copy [place_cell [$inst getName]_$n [[$inst getMaster] getName] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      [$copy findITerm ENA] connect $enable
+      [$copy findITerm SE] connect $test
+      set gated [odb::dbNet_create $block [$copy getName]_clock]
+      $gated setSigType CLOCK
+      [$copy findITerm GCLK] connect $gated
+      foreach register $group_registers {
+        $register disconnect
+        $register connect $gated
+      }
+      lset regrouped $part [concat [lindex $regrouped $part] [list [$copy findITerm CLK]]]
+      incr copies
+      incr n
+    }
+    foreach buffer $buffers {
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+set members $regrouped
+puts "clock tree: $split_gates clock gates split or rebuilt into $copies copies"
+
+# Trunk
+# Two root buffers stand at the clock pin, one for the leg north to the spine
+# above the hold row and one for the branch along the south edge. Repeaters
+# stand about 50 to 75 um apart along both, since the extracted trunk wire
+# has about 25 ohm/um and a longer leg breaks the slew limit. The south
+# branch runs through the channels of the hold row to the east band, and the
+# spine's west end also feeds the band north of it.
+lassign [centre [[$block findBTerm clk] getBBox]] pin_x pin_y
+set channels {}
+foreach left [lrange $hold_boxes 0 end-1] right [lrange $hold_boxes 1 end] {
+  lappend channels [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+}
+set hold_east [lindex $hold_boxes end 1]
+set leg 75.0
+set repeater_plan [list \
+  north_low root_north [expr {$pin_x + 2.0}] [expr {($core_ly + $spine_y) / 2}] \
+  north north_low [expr {$pin_x + 2.0}] $spine_y \
+  spine north [expr {$pin_x + $leg}] $spine_y \
+  spine_east spine [expr {$pin_x + 2 * $leg}] $spine_y \
+  upper north [expr {$pin_x + $leg / 2}] [expr {($spine_y + $core_uy) / 2}] \
+  south root_south [lindex $channels 0] [expr {$core_ly + 1.0}] \
+  south_east south [lindex $channels end] [expr {$core_ly + 1.0}] \
+  east south_east [expr {$hold_east + 10.0}] [expr {[um $hold_top] / 3}]]
+
+set trunk_cells {}
+set trunk_nets [list $clock_net]
+set repeaters [dict create]
+set repeater_nets [dict create]
+foreach name {root_north root_south} {
+  set root [place_cell clk_$name $trunk_buffer $pin_x [expr {$core_ly + 1.0}]]
+  [$root findITerm A] connect $clock_net
+  dict set repeaters $name $root
+  dict set repeater_nets $name [drive $root clk_trunk_$name]
+}
+foreach {name driver x y} $repeater_plan {
+  set inst [place_cell clk_$name $trunk_buffer $x $y]
+  [$inst findITerm A] connect [dict get $repeater_nets $driver]
+  dict set repeaters $name $inst
+  dict set repeater_nets $name [drive $inst clk_trunk_$name]
+}
+dict for {name net} $repeater_nets {
+  lappend trunk_cells [dict get $repeaters $name]
+  lappend trunk_nets $net
+}
+
+# Taps
+# Each tap hangs on the nearest repeater that has room, so that no repeater
+# drives more than twice its share of the taps.
+set capacity [expr {int(ceil(2.0 * [llength $centres] / ([dict size $repeaters] - 2)))}]
+set pairs {}
+set k 0
+foreach point $centres {
+  lassign $point x y
+  dict for {name inst} $repeaters {
+    if {[string match root* $name]} continue
+    lassign [centre [$inst getBBox]] rx ry
+    lappend pairs [list $k $name [expr {abs($x - $rx) + abs($y - $ry)}]]
+  }
+  incr k
+}
+set feeder [dict create]
+set load [dict create]
+foreach pair [lsort -real -index 2 $pairs] {
+  lassign $pair k name distance
+  if {[dict exists $feeder $k] || ([dict exists $load $name] && [dict get $load $name] >= $capacity)} continue
+  dict set feeder $k $name
+  dict incr load $name
+}
+
+set tap_nets {}
+set k 0
+foreach group $members point $centres {
+  lassign $point x y
+  set tap [place_cell clk_tap_$k $tap_buffer $x $y]
+  lappend trunk_cells $tap
+  [$tap findITerm A] connect [dict get $repeater_nets [dict get $feeder $k]]
+  set tap_net [drive $tap clk_leaf_$k]
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  lappend tap_nets [$tap_net getName]
+  puts [format "clock tree: tap %2d at (%5.1f, %5.1f) on the %s repeater, %4d sinks" $k $x $y [dict get $feeder $k] [llength $group]]
+  incr k
+}
+
+# Trunk placement and rule
+# Trunk and tap buffers are legalized once and then fixed, and the trunk
+# nets get double width and spacing on the trunk layers. The router keeps
+# these wires at the least width all the same, since M6 and M7 take only the
+# widths of their width table (0.032 um, then 0.16 um), so the extracted
+# trunk has about 25 ohm/um.
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Leaf trees
+# The tree builder makes the clusters below each tap and the whole tree of
+# pclk from its pin. The gates' own nets are left out, since each gate now
+# drives a compact group, so it balances each tap's tree with the delay
+# behind the gates counted.
+clock_tree_synthesis -clk_nets [concat $tap_nets pclk] -buf_list $clock_buffers -apply_ndr none \
+  {*}[tool_options clock_tree_synthesis]
+
+# Macro clock pins on the register tree
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
+# same net as the nearest leaf buffer of the clk tree, so the macro is
+# clocked with the registers around it.
+set tree_nets $tap_nets
+set leaf_buffers {}
+for {set i 0} {$i < [llength $tree_nets]} {incr i} {
+  set net [$block findNet [lindex $tree_nets $i]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend tree_nets [[[$inst findITerm Y] getNet] getName]
+    } elseif {[string match SDFH* $master]} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        lappend leaf_buffers $driver
+      }
+    }
+  }
+}
+set leaf_buffers [lsort -unique $leaf_buffers]
+set macro_buffer $tap_buffer
+foreach iterm $macro_pins {
+  set inst [$iterm getInst]
+  lassign [centre [$iterm getBBox]] x y
+  set nearest ""
+  set nearest_distance 1e9
+  foreach leaf $leaf_buffers {
+    lassign [centre [$leaf getBBox]] lx ly
+    set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set side [expr {[$inst getOrient] eq "MY" ? 3.0 : -3.0}]
+  set name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]_[[$iterm getMTerm] getName]
+  set buffer [place_cell ${name}_buffer $macro_buffer [expr {$x + $side}] $y]
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [drive $buffer ${name}_clock]
+  $iterm connect $net
+  puts [format "clock tree: %s/%s fed beside %s, %.1f um away" [$inst getName] [[$iterm getMTerm] getName] \
+    [$nearest getName] $nearest_distance]
+}
+
+# Tap balance
+# The tree builder balances the tree of each tap on its own, and the taps
+# nearer the root are clocked earlier. We time the trees and put a small
+# buffer in front of each tap whose registers are early, round by round,
+# until each tap's mean arrival is near the latest one of the first round.
+# The short nets between these buffers and the tap are local wiring and do
+# not take the trunk's rule.
+proc tap_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match BUF* $master] || ([string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK")} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+set_propagated_clock [all_clocks]
+set target ""
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set means [dict create]
+  foreach tap_net $tap_nets {
+    set arrivals {}
+    foreach pin [tap_sinks [get_nets $tap_net]] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    dict set means $tap_net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  if {$target eq ""} {
+    set target $latest
+  }
+  set added 0
+  dict for {tap_net mean} $means {
+    if {$target - $mean < $balance_step} continue
+    set tap [[[$block findNet $tap_net] getFirstOutput] getInst]
+    set delay [insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$tap getName]/A] \
+      -buffer_name [$tap getName]_delay -net_name [$tap getName]_delayed -location [centre [$tap getBBox]]]
+    [[[$block findInst [get_full_name $delay]] findITerm Y] getNet] setNonDefaultRule NULL
+    incr added
+  }
+  puts [format "clock tree: balance round %d, tap means %.1f to %.1f ps, %d delay buffers added" \
+    $round [tcl::mathfunc::min {*}[dict values $means]] $latest $added]
+  if {$added == 0} break
+}
+
+# The trunk stays as built through the repairs.
+foreach net $trunk_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+
+# Timing after the tree
+# Port budgets now count from the mean arrival of the built tree, so the
+# constraints are read again before the repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+repair_design
+repair_timing -setup -hold
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+set reports $::env(FLOW_OUTPUT)
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $reports.paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $reports.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.txt
+
+write_stage

@@ -1,0 +1,118 @@
+# Insertion delay, skew and slew of the clock trees at one corner and mode
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set insertion_limit 350.0
+set skew_limit 80.0
+set slew_limit 60.0
+
+# Timing as sign-off reads it
+# One corner is loaded at a time, under the names that sign-off gives it, so
+# the constraints pick that corner's derates, and the mode's own constraints
+# hold the test controls.
+set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_ROLE) [expr {$corner eq "FF" ? "fast" : "slow"}]
+set ::env(SIGNOFF_MODE) $mode
+read_kit $corner
+read_db $::env(FLOW_INPUT)
+read_spef $::env(CHECK_SPEF)
+set ::clock_tree_built 1
+read_sdc [file join [file dirname [info script]] .. constraints isv_$mode.sdc]
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set failures 0
+proc fail {text} {
+  incr ::failures
+  puts "FAIL: $text"
+}
+
+# Clock network
+# From each clock port we follow the nets through buffers, inverters and the
+# clock gates' clock pins. Every pin passed is a pin of the tree, and the
+# clock pins of registers and macros at the ends are its sinks.
+proc output_pins {cell} {
+  get_pins -of_objects $cell -filter "direction == output"
+}
+proc tree_of {port} {
+  set tree {}
+  set sinks {}
+  set nets [list [get_nets -of_objects [get_ports $port]]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net] {
+      lappend tree $pin
+      if {[get_property $pin direction] ne "input"} continue
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV|HB|CKINV)} $master] || ([string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK")} {
+        foreach out [output_pins $cell] {
+          lappend nets [get_nets -of_objects $out]
+        }
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  list $tree $sinks
+}
+
+# Each clock
+# Insertion is the latest arrival of the rising edge at a sink, derates
+# included, and skew is the spread of those arrivals over every sink, so one
+# derate stands on both ends.
+foreach clock {clk pclk} {
+  lassign [tree_of $clock] tree sinks
+  set latest -1e9
+  set earliest 1e9
+  set latest_pin ""
+  set earliest_pin ""
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin [get_full_name $pin]
+    }
+  }
+  set worst_slew 0.0
+  set worst_slew_pin ""
+  foreach pin $tree {
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {$slew ne "" && $slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin [get_full_name $pin]
+      }
+    }
+  }
+  set skew [expr {$latest - $earliest}]
+  puts [format "clock %s at %s in %s: insertion %.1f ps, skew %.1f ps over %d sinks, slew %.1f ps over %d pins" \
+    $clock $corner $mode $latest $skew [llength $sinks] $worst_slew [llength $tree]]
+  if {[llength $sinks] == 0} {
+    fail "clock $clock reaches no sink"
+  }
+  if {$worst_slew > $slew_limit} {
+    fail [format "clock %s slew %.1f ps at %s is over %.0f ps" $clock $worst_slew $worst_slew_pin $slew_limit]
+  }
+  if {$clock ne "clk"} continue
+  if {$latest > $insertion_limit} {
+    fail [format "clock %s insertion %.1f ps at %s is over %.0f ps" $clock $latest $latest_pin $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    fail [format "clock %s skew %.1f ps from %s to %s is over %.0f ps" $clock $skew $earliest_pin $latest_pin $skew_limit]
+  }
+}
+
+if {$failures} {
+  puts "clock checks: $failures failures at $corner in $mode"
+  exit 1
+}
+puts "clock checks: all passed at $corner in $mode"
