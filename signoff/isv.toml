@@ -10,6 +10,16 @@ synth = "build/flow/synth/isv.v"
 def = "build/flow/final/isv.def"
 gds = "build/flow/final/isv.gds"
 
+# Modes
+# The functional mode holds scan_en and test_mode at 0, the shift mode at 1.
+[[mode]]
+name = "func"
+sdc = ["constraints/isv_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/isv_shift.sdc"]
+
 # Supply feed points
 # Bumps on a 50 um grid for each rail, the VSS grid 25 um off the VDD grid in
 # both directions, each over an M9 strap of its own net. A bump's pad is
