@@ -13,16 +13,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # Rails follow the rows on M1, doubled on M2 for the vias upwards. M5 and M6
 # straps every 5.4 um (20 rows) tap the rails, M7 gathers them every 10.8 um,
-# and the mesh on M8 and M9 repeats every 25 um so that each net meets the
+# and the mesh on M8 and M9 repeats every 6.25 um so that each net meets the
 # 50 um bump grid on M9. The supply pins of the block are the M9 straps.
+# We keep the mesh this dense because M8 and M9 are thin for top metal (about
+# 0.4 ohm a square) and carry no signals. At a 25 um pitch the current spread
+# from each bump along a few straps, and the drop under the table RAMs, which
+# stand between two VDD bump columns, was 3.5% of the supply.
+# pdngen wants a pair of straps to fit twice into the pitch, so the spacing
+# is 1.525 um (the wide-metal rule asks for 1 um). VDD straps then lie 75 nm
+# west of the VDD bump centers, still under the pads.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 4.0
 
 # Vias
 # V6 and V8 arrays are spread to the pitches that the DRC deck asks for, since
