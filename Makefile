@@ -236,11 +236,11 @@ signoff: $(FINAL_GDS) $(FINAL_SPEF)
 	signoff run signoff/isv.toml || status=1; \
 	exit $$status
 
-# Picture of the placed layout
+# Picture of the routed layout
 picture: doc/layout.png
-doc/layout.png: $(PLACED_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath $@) \
-	  openroad -no_splash -exit flow/picture.tcl > $(PLACED_DIR)/picture.log 2>&1
+doc/layout.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) \
+	  openroad -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	@test -s $@
 
 # Early sign-off of the placed design

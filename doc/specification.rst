@@ -661,10 +661,17 @@ builder adds.
 Power grid
 ----------
 
-The supply mesh is on M8 and M9. Straps join it to the standard-cell rails,
-and M5 straps over each macro join it to the macro's M4 supply pins. The mesh
-is fed at points on a 50 um grid on M9, which model the chip's bumps, so the
-core has 12 to 15 feed points.
+The supply mesh is on M8 and M9, with 1.6 um straps every 6.25 um on both
+layers. Straps on M5, M6 and M7 join it to the standard-cell rails, and M5
+straps over each macro join it to the macro's M4 supply pins. Each rail is fed
+at bumps on a 50 um grid on M9, the VSS grid 25 um off the VDD grid, so the
+core has 15 VDD bumps and 16 VSS bumps. A bump's pad is 16 um wide, so it
+feeds its strap at three points 8 um apart.
+
+M8 and M9 are thin for top metal (about 0.4 ohm a square). With straps every
+25 um the whole core sat 15 to 17 mV below the supply and the table RAMs,
+which stand between two VDD bump columns, reached 3.5%, so the mesh is four
+times denser. It carries no signals, so routing loses nothing.
 
 The static drop is at most 2.5% per rail, which is 17.5 mV on VDD and on VSS
 at the typical supply of 0.70 V. We count 3 mW for each hold macro and 2 mW
@@ -677,8 +684,8 @@ one hold macro, 3 mW               4.3 mA
 one other macro, 2 mW              2.9 mA
 all ten macros, 24 mW              34 mA
 hold row, 12 mW                    17 mA
-standard cells                     not measured yet: it follows from the
-                                   workload's activity on the routed layout
+whole block, 82.6 mW (run R2)      118 mA, of which the macros take 51 mW
+                                   (73 mA) on the sign-off workload
 =================================  ==========================================
 
 The hold row is the densest load. About six feed points stand over and beside

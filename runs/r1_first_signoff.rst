@@ -61,7 +61,7 @@ pclk at SS                          157.9 ps insertion,
                                     7.9 ps skew, 45.5 ps
                                     slew
 trunk wire on M6 and M7             99.4% of 1,432 um      95%
-SLVT share                          6.6% (5,680 of 85,814) 35%
+SLVT share                          6.6% of 85,814 cells   35%
 outline, starting utilization       1.401:1, 52.01%        1.4:1, 52%
 ==================================  =====================  ===============
 

@@ -5,13 +5,13 @@ One row for each run of the flow that decided something. Slack is at the slow
 corner (SS, late cells 1.10) in the functional mode. Runs P1 and P2 stop at
 placement, with ideal clocks, so hold, overflow and DRC are blank there.
 
-=====  ========  ===============  ==========  =========  ======  ========  =====  ==========  ==========================
-Run    Commit    Stage reached    WNS (ps)    TNS (ps)   Hold    Overflow  DRC    Area (um2)  Decided
-=====  ========  ===============  ==========  =========  ======  ========  =====  ==========  ==========================
-P1     de6b178   detailed place   -37.3       -75.9                              22,158      RESEND_ENTRIES = 16 counted
-P2     32cc91d   detailed place   +8.0        0                                  21,535      RESEND_ENTRIES = 8
-R1     4d23497   GDS, sign-off    +79.4       0           +2.5    0         0      22,783      tree, routing, IR miss
-=====  ========  ===============  ==========  =========  ======  ========  =====  ==========  ==========================
+===  =======  ==================  ========  ========  =========  ========  ===  ==========  ======================================
+Run  Commit   Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Decided
+===  =======  ==================  ========  ========  =========  ========  ===  ==========  ======================================
+P1   de6b178  detailed placement  -37.3     -75.9                               22,158      RESEND_ENTRIES = 16 counted
+P2   32cc91d  detailed placement  +8.0      0                                   21,535      RESEND_ENTRIES = 8
+R1   4d23497  GDS, full sign-off  +79.4     0         +2.5       0         0    22,783      clock tree and routing; IR drop missed
+===  =======  ==================  ========  ========  =========  ========  ===  ==========  ======================================
 
 From R1 on, slack is sign-off's, with extracted parasitics and propagated
 clocks; hold is at the fast corner (FF, capture-clock cells 1.08 late), and
