@@ -1,0 +1,17 @@
+name,figure,value
+isv,bench_cycles,120333
+isv,bench_inorder_latency_cycles,4
+isv,bench_messages_per_kcycle,1000
+isv,cell_area_um2,13585.4
+isv,core_area_um2,35544.3
+isv,die_area_um2,37215
+isv,excepted_endpoints,2504
+isv,exceptions,20
+isv,hold_slack_ns,0.004546
+isv,max_delays_ns,1.25
+isv,period_ns,1.25
+isv,power_mw,82.557
+isv,setup_slack_ns,0.025789
+isv,synth_cells,54962
+isv,timed_endpoints,84531
+isv,wire_length_um,621871
