@@ -11,6 +11,7 @@ Run  Commit   Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  
 P1   de6b178  detailed placement  -37.3     -75.9                               22,158      RESEND_ENTRIES = 16 counted
 P2   32cc91d  detailed placement  +8.0      0                                   21,535      RESEND_ENTRIES = 8
 R1   4d23497  GDS, full sign-off  +79.4     0         +2.5       0         0    22,783      clock tree and routing; IR drop missed
+R2   1f43009  GDS, full sign-off  +25.8     0         +4.5       0         0    22,776      denser M8/M9 mesh; IR drop 1.30%
 ===  =======  ==================  ========  ========  =========  ========  ===  ==========  ======================================
 
 From R1 on, slack is sign-off's, with extracted parasitics and propagated
@@ -19,4 +20,5 @@ area is that of the cells, taps and macros (64.1% of the 35,544 um2 core in
 R1).
 
 Records: ``p1_first_synthesis.rst``, ``p2_resend_entries.rst``,
-``r1_first_signoff.rst``.
+``r1_first_signoff.rst``, ``r2_supply_mesh.rst``. ``signoff.csv`` holds
+the figures of R2 that the sign-off command compares later runs with.
