@@ -2,7 +2,8 @@ Macaque-ISV design review
 =========================
 
 This table lists each fault that the reviews of the plan showed with a failing
-case, how the specification now avoids it, and the run that covers it.
+case, and each fault or weakness that the models and the mutant analysis found
+later, with how the specification avoids it and the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -79,8 +80,8 @@ case, how the specification now avoids it, and the run that covers it.
      - medium
      - The hold buffer and slot pointer are written in M from T's registers,
        and each macro's launch registers sit beside its pin edge.
-     - setup at the slow corner in the placed and routed timing, and hold at
-       the fast corner after the clock tree
+     - runs R1 and R2: setup at SS and hold at FF pass at every macro pin,
+       with the macros' typical views derated by 10%
    * - R7
      - The farthest sinks are 340 to 390 um of wire from the southwest clock
        pin, about 320 to 345 ps derated before balancing, and late port
@@ -89,7 +90,8 @@ case, how the specification now avoids it, and the run that covers it.
      - A second trunk branch along the south edge, an insertion budget by
        level (section Clock tree), and port flops within about 40 um of their
        pins, clocked near the mean.
-     - the insertion, skew and slew measurement on the routed layout
+     - runs R1 and R2 (``make check-targets``): skew 52 ps and port skew 30 ps
+       pass, insertion misses at 399 ps
    * - R8
      - ASAP7's scan flop SDFH has no reset pin, so flops with an asynchronous
        reset could not join the 16 chains.
@@ -97,7 +99,8 @@ case, how the specification now avoids it, and the run that covers it.
      - Every flop takes a synchronous reset. Only the reset synchronizers
        reset asynchronously and stay off the chains, and ``test_mode`` holds
        the resets inactive.
-     - the scan shift simulation through every chain
+     - ``make scan-shift`` on run R2: all 16 chains shift at their traced
+       lengths
    * - R9
      - The kit's fakeram models OR each write into the old word, so a reused
        hold slot or ring word read back merged data in simulation, and the
@@ -144,3 +147,32 @@ case, how the specification now avoids it, and the run that covers it.
      - The requested mask. A no-slot drop clears only its own bit, so only
        that number is asked for again (section Gap tracking, example 4).
      - bench run ``+test=gaps`` (example 4)
+   * - M1
+     - Found by the message model. Every requester entry is open and covers a
+       number that a no-slot drop or redo must ask for again. An entry frees
+       only when its session passes its last number, so the repeat never gets
+       a tag and the sessions wait forever.
+     - high
+     - Open. The model passes when a request that finds no free entry takes
+       over the lowest open entry of its own session, and a waiting session
+       that owns an open entry also gets a deferred request. The RTL does not
+       have this rule yet.
+     - message model run ``messages_spec_entries`` (fails as intended); no
+       bench run yet
+   * - M2
+     - Found by the message model. An entry acknowledged after its session
+       had passed its last number never freed, because the entries compared
+       only on a window advance.
+     - high
+     - The entry keeps a passed flag from the advance, and frees on the
+       acknowledge when the flag is set.
+     - message model run ``messages_no_ack_free``; the RTL's requester keeps
+       the flag
+   * - W1
+     - Found by mutant analysis. The stash record's oldest entry can never be
+       needed, because the record is searched one cycle early and the write
+       landing in D4 is bypassed on its own, so nine of the ten entries
+       suffice.
+     - low
+     - None yet. The entry costs about 40 flops and changes no behaviour.
+     - mutant 96 of the sign-off run R2 survives for this reason
