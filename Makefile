@@ -46,6 +46,7 @@ LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(CONSTRAINTS)
 
 include tools/tools.mk
 include tools/sim.mk
+include model/model.mk
 LAYOUT_COMMON += $(LAYOUT_HOOKS)
 
 .PHONY: all synth floorplan scan power global stitch place cts groute droute fill eco final gds picture \
