@@ -123,10 +123,10 @@ check. The figures are from one ``make model`` on the shared build machine.
 =========================  =========  ==============================  ========
 Run                        States     Changed constants               Time (s)
 =========================  =========  ==============================  ========
-messages                   5,643,101  none                            219
-pipeline_requests          1,043,639  none                            138
-pipeline_beyond            1,429,171  beyond configuration            129
-pipeline_stash             3,163,995  stash configuration             115
+messages                   5,643,101  none                            190
+pipeline_requests          1,043,639  none                            119
+pipeline_beyond            1,429,171  beyond configuration            116
+pipeline_stash             3,163,995  stash configuration             106
 =========================  =========  ==============================  ========
 
 =========================  =============================================  ======================================================
@@ -145,10 +145,10 @@ pipeline_late_free         run's slots freed by the accept in T           decisi
 pipeline_short_record      a stash record of 4 (3 instead)                stash read in I is stale and the record has no newer write
 =========================  =============================================  ======================================================
 
-The runs that must fail stop within 50 seconds each, and the whole target took
-13 minutes. Each check of both models was also seen to fail once on a copy of
-the model broken for that check. With two threads the verifier may print a
-different shortest trace from one run to the next.
+The runs that must fail use one thread, so that each prints the same trace
+every time, and each stops within 75 seconds. The whole target took 14
+minutes. Each check of both models was also seen to fail once on a copy of the
+model broken for that check.
 
 Findings
 --------
@@ -165,41 +165,40 @@ only when its session passes its last number, but a no-slot drop or redo can
 require a new request for a number that an open entry covers, and that request
 needs a free entry. Trace (run ``messages_spec_entries``):
 
-1. Session 0 holds 1 and asks for 0 (tag 0). Its 0 and 2 arrive before tag 0
-   is presented, so E = 3.
-2. Session 1 holds 2 and asks for 0 to 1 (tag 1).
-3. Session 0 holds 4 in the last slot and must ask for 3. No tag is free, so
-   it waits. Session 0's 3 is lost.
-4. Session 1's 1 arrives, finds no free slot and must be asked for again. It
-   waits too.
-5. Tag 0 is acknowledged and frees at once. Tag 1 is acknowledged.
-6. Session 1's resend of 1 finds no slot, and the repeat takes tag 0. The
-   resend of 1 on tag 0 is dropped again, and session 1's 0 arrives (E = 1).
-7. Both tags are open entries of session 1 that cover 1. They free only when
-   session 1 passes 1, which needs one more request. Both sessions wait
-   forever.
+1. Session 0 passes 0 and 1, holds 4 in slot 0 and asks for 2 to 3 (tag 0).
+2. Session 1 holds 2 in slot 1 and asks for 0 to 1 (tag 1).
+3. Session 0's 3 arrives, finds no free slot and must be asked for again. No
+   tag is free, so the session waits. Session 1's 1 is dropped the same way,
+   and session 1 waits too.
+4. Tag 0 is acknowledged, and the resend of 3 is dropped again for lack of a
+   slot. Session 0's 2 arrives and passes (E = 3).
+5. Tag 1 is acknowledged, the resend of 1 is dropped for lack of a slot, and
+   session 1's 0 passes (E = 1).
+6. Tag 0 covers 3 and frees only when session 0 passes 3. Tag 1 covers 1 and
+   frees only when session 1 passes 1. Each needs one more request, and no
+   entry is free, so both sessions wait forever.
 
-The same stop occurs with one session, when redo asks twice for a number whose
-resends keep arriving too early. We changed the allocation rule: a request
-with no free entry takes over the lowest open entry of its own session, and a
-waiting session also gets a deferred request transaction when it owns an open
-entry. The taken entry's range is still covered by the requested bits, so
-nothing is asked for twice. With this rule the message model passes, and
-this is its setting (``TAKE_OWN_OPEN``). An earlier version of the
-message model in which every entry freed at its acknowledge also passed
-(8,579,637 states), but that rule gives up the range compares that the
-requester's entries are sized for.
+In an earlier run the same stop came with one session, when redo asked twice
+for a number whose resends kept arriving too early. We changed the allocation
+rule: a request with no free entry takes over the lowest open entry of its own
+session, and a waiting session also gets a deferred request transaction when it
+owns an open entry. The taken entry's range is still covered by the requested
+bits, so nothing is asked for twice. With this rule the message model passes,
+and this is its setting (``TAKE_OWN_OPEN``). An earlier version of the message
+model in which every entry freed at its acknowledge also passed (8,579,637
+states), but that rule gives up the range compares that the requester's entries
+are sized for.
 
 An entry acknowledged after it passed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The freeing rule is a level condition, and the acknowledge must test it too.
-Trace (run ``messages_no_ack_free``): session 0 holds 1 and asks for 0
-(tag 0), and its 0 and 2 arrive before the request is presented. It then holds
-4, asks for 3 (tag 1), and 3 arrives (E = 5). Both requests are acknowledged
-after E has passed them. If the entries compared only on a window advance,
-neither would free, and session 1, which holds 2 and has lost 1, would wait
-for a tag forever.
+Trace (run ``messages_no_ack_free``): session 0 passes 0, holds 2 and asks for
+1 (tag 0), and its 1 arrives before the request is presented (E = 3). It then
+holds 4, asks for 3 (tag 1), and 3 arrives (E = 5). Both requests are
+acknowledged after E has passed them. If the entries compared only on a window
+advance, neither would free, and session 1, which holds 2 and has lost 1, would
+wait for a tag forever.
 
 Stash record depth
 ~~~~~~~~~~~~~~~~~~
@@ -230,10 +229,11 @@ Hold slots freed by the accept
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The free-slot bitmap must free a run's slots when the accept decides in T, not
-as the release engine reads each one. Trace (run ``pipeline_late_free``): 1 and
-2 are held in both slots, 0 arrives and releases them, and 4 follows back to
-back. While 1 and 2 are still being read, their slots are not free, so T drops
-4 for lack of a slot where the in-order rule holds it. Freeing in T is safe,
+as the release engine reads each one. Trace (run ``pipeline_late_free``): 1 is
+held in slot 0, 0 arrives and releases it, and 3 follows back to back. While 1
+is still being read, slot 0 is not free, so T holds 3 in slot 1 where the
+in-order rule takes slot 0. With the other slot in use as well, 3 would be
+dropped for lack of a slot. Freeing in T is safe,
 because a message behind the accept reaches M only after the last release
 read. The check that no hold overwrites a message not yet released holds in
 every run.
@@ -244,18 +244,18 @@ The five cases behind the gap rules
 Each rule of the specification below was turned off in one run, which then
 stopped on the trace given.
 
-1. Redo (run ``messages_no_redo``). 0 is lost, and 1 and 2 are held, so 0 is
-   asked for. 3 is dropped beyond the window and asked for alone (covered 4),
-   and 4 is dropped too. The resend of 3 arrives before that of 0 and is
-   dropped again with d = 3. The resend of 0 releases 1 and 2, E = 3, and
-   position 0 enters as requested because it lies below covered. Without
-   redo, 3 is never asked for again and its entry never frees.
+1. Redo (run ``messages_no_redo``). 0 passes. 4 arrives first and is dropped
+   beyond the window, so 1 to 4 are asked for in one request (covered 4). 2
+   and 3 are held. The resend of 4 arrives before the others and is dropped
+   again with d = 3. The client's 1 releases 2 and 3, E = 4, and position 0
+   enters as requested because it lies below covered. Without redo, 4 is never
+   asked for again and the entry never frees.
 2. Stash record depth, as above.
 3. Beyond drop while every tag is busy (run ``messages_no_beyond_wait``).
-   Session 0 holds 1 and asks for 0, and session 1 holds 2 and asks for 1, so
-   both tags are busy. Session 0's 3 is dropped beyond the window. If that
-   drop is forgotten, 0 releases 1, 2 passes (E = 3), 4 is lost, and nothing
-   remembers that 3 exists. With the rule, need keeps it and the session
+   Session 0 passes 0, holds 2 and asks for 1, and session 1 does the same, so
+   both tags are busy. Session 0's 4 is dropped beyond the window. If that
+   drop is forgotten, session 0's 1 and 3 arrive, E = 4, and nothing
+   remembers that 4 exists. With the rule, need keeps it and the session
    waits for a tag.
 4. One loss in a busy session (run ``messages_no_join``). 3 arrives first, and
    0 to 3 are asked for in one request (covered 4). The client's 0, 4 and 1
@@ -264,12 +264,11 @@ stopped on the trace given.
    at once while 0 to 3 is still open, and so is every later number as E
    moves on. With it, 4 waits until E passes 3 and joins the next request.
 5. A no-slot drop asks again only for its own number (run
-   ``messages_no_slot_all``). Session 0 passes 0 and 1, holds 4 and asks for 2
-   to 3. 2 is lost and 3 is held, so both slots are full. Session 1's 2 is
-   dropped for lack of a slot and it asks for 0 to 2, and then its 1 is
-   dropped for lack of a slot too. If every requested bit from that position
-   up clears, the repeat asks for 1 and 2, although 2 is still covered by the
-   open request.
+   ``messages_no_slot_all``). 3 arrives first, and 0 to 3 are asked for in one
+   request. Session 1 holds 1 and 2, which fills both slots. Session 0's 1
+   arrives and is dropped for lack of a slot. If every requested bit from that
+   position up clears, the repeat asks for 1 and 2, although 2 is still on its
+   way from the first request.
 
 Bypasses of the pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -50,7 +50,11 @@ Report lines of R2::
   SIGNOFF FAIL isv (not signed off): 27 passed; failed: ir, record
 
 Both failures were pending rows under which nothing failed any more, and the
-rows were removed.
+rows were removed. A second full run on the same layout, with only the
+project's own rows left in the pending list, ended::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS isv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The 54 ps of setup slack that R2 lost come from the tree and routing, which
 the new grid steered differently; placement was identical, and a rerun of the

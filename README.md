@@ -45,11 +45,11 @@ The RTL freeze gives a core of 223.13 x 159.30 um (35,544 um2) and a die of
 
 ## What is closed and what is open
 
-The design is not signed off. In run R2 every check of the sign-off command
-passed; the run's only failures were two pending rows (IR drop and record)
-under which nothing failed any more, and those rows are now removed. A full
-run with the present pending list was started and its verdict is not recorded
-here. Three items stay open in [signoff/pending](signoff/pending):
+The design is not signed off. The sign-off command gives SIGNOFF PASS on the
+layout of commit 1f43009 (its second full run of R2, with the present pending
+list: 29 checks passed, 5 not applicable), but the project's own clock checks
+miss, and those count too. Three items stay open in
+[signoff/pending](signoff/pending):
 
 - clock insertion, 399.1 ps at SS against 350 ps (the trunk's rule is routed at
   the minimum M6 and M7 width, twice the resistance that the budget assumed);
@@ -84,7 +84,7 @@ which tool runs each step.
 | `make picture` | the layout picture |
 | `make equivalence` | the placed netlist against the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
-| `make model` | the Murphi models of the ordering and resend rules (not in CI) |
+| `make model` | the Murphi models of the ordering and resend rules (not in CI; needs Debian's `rumur`) |
 
 Make `build/` a link to a folder outside the checkout (for example under
 /var/cache) before the first run.
