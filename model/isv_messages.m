@@ -75,7 +75,7 @@ var
   queue: array [tag_t] of tag_t;
   queue_length: 0..TAGS;
 
--- helpers
+-- functions
 
 function SessionLength(s: session_t): count_t;
 begin
@@ -403,7 +403,7 @@ begin
   RequestRule(s);
 end;
 
--- check helpers
+-- check functions
 
 function CanMove(): boolean;
 begin
