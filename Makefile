@@ -268,7 +268,7 @@ check-floorplan-negative: $(FLOORPLAN_DIR)/$(TOP).odb $(PLACED_DIR)/$(TOP).odb
 
 # Sign-off of the sources and the bench
 ci-signoff:
-	signoff run signoff/isv.toml --only lock,design,bench
+	signoff run signoff/isv.toml --only lock,design,bench,coverage,mutants
 
 clean-flow:
 	rm -rf $(FLOW)
