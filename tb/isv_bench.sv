@@ -672,6 +672,21 @@ package isv_bench_pkg;
       return 0;
     endfunction
 
+    // Session s is set up at first, loses first and sends the next number, so
+    // it asks for first alone; the request must take the given tag
+    task request_on_tag(int s, bit [31:0] first, int expected_tag);
+      int mark;
+      int tag;
+      setup_session(s, first);
+      mark = dut_requests.size();
+      lose(s, first);
+      send(s, first + 1, 0, 2);
+      wait_request(mark, s, first, first, "set-up of a presented entry");
+      tag = dut_requests.size() > mark ? dut_requests[mark].tag : -1;
+      check(tag == expected_tag, $sformatf("set-up of a presented entry: session %0d has tag %0d, expected %0d", s, tag,
+                                           expected_tag));
+    endtask
+
     task wait_request(int mark, int s, bit [31:0] first, bit [31:0] last, string where);
       int waited;
       waited = 0;
@@ -1664,27 +1679,13 @@ package isv_bench_pkg;
       // We send nothing more to the presented session before that request, so
       // no advance can free its entry instead.
       for (int k = 0; k <= 3; k++) begin
-        int tag;
         host_ack_on = 1;
-        setup_session(8 + k, 1000);
-        mark = dut_requests.size();
-        lose(8 + k, 1000);
-        send(8 + k, 1001, 0, 2);
-        wait_request(mark, 8 + k, 1000, 1000, "set-up of a presented entry");
-        tag = dut_requests.size() > mark ? dut_requests[mark].tag : -1;
-        check(tag == k, $sformatf("set-up of a presented entry: session %0d has tag %0d, expected %0d", 8 + k, tag, k));
+        request_on_tag(8 + k, 1000, k);
         wait_cycles(10);
         if (k == 3) break;
 
         host_ack_on = 0;
-        setup_session(12 + k, 2000);
-        mark = dut_requests.size();
-        lose(12 + k, 2000);
-        send(12 + k, 2001, 0, 2);
-        wait_request(mark, 12 + k, 2000, 2000, "set-up of a presented entry");
-        tag = dut_requests.size() > mark ? dut_requests[mark].tag : -1;
-        check(tag == k + 1, $sformatf("set-up of a presented entry: session %0d has tag %0d, expected %0d", 12 + k, tag,
-                                      k + 1));
+        request_on_tag(12 + k, 2000, k + 1);
         setup_session(12 + k, 2000);
         check(vif.rr_req && vif.rr_tag == 5'(k + 1),
               $sformatf("set-up of presented entry %0d: the request did not hold", k + 1));
