@@ -276,11 +276,11 @@ Worked examples (E = 100 unless stated):
    109 to 150 as one range.
 4. 105 takes the last free hold slot, so 100 to 104 are requested. 101 to 104
    then arrive while the hold buffer is still full. Each drop clears only its
-   own requested bit, so the block asks again for exactly the dropped numbers:
-   alone when a tag is free at the drop, or as one run (101 to 104) when the
-   drops wait and a deferred request finds them together. With the hold buffer
-   full, most sessions hold messages and keep tags, so the second form is the
-   usual one.
+   own requested bit, so the block asks again for exactly the dropped numbers.
+   Once the request for 100 to 104 is open, each drop takes over that entry
+   and asks for its own number alone (101, then 102, and so on). While that
+   request is still waiting or presented, the drops wait, and a deferred
+   request later finds them together and asks for them as one run.
 5. Every tag is busy when 120 is dropped with d = 20. need becomes 21 and the
    session is marked waiting. When a tag frees, a deferred request
    transaction for the session asks for 100 to 120.
@@ -292,10 +292,12 @@ still due. For example, with positions 2 and 5 held and positions 1, 3 and 4
 missing, the transaction asks for E + 1 alone and leaves the session waiting,
 and a deferred request then asks for E + 3 to E + 4.
 
-A deferred request transaction serves the lowest-numbered waiting session,
-which is taken from a registered candidate. One is issued only while some
-requester entry is free and no other deferred request is in stages I, T, M or
-D1. It enters the pipeline at stage I and runs the rule above, and one that
+A deferred request transaction serves the lowest-numbered waiting session
+that can take a requester entry: any waiting session while some entry is free,
+and otherwise a waiting session that owns an open entry (see Resend
+requester). The session is taken from a registered candidate. A deferred
+request is issued only while the candidate can still take an entry and no
+other deferred request is in stages I, T, M or D1. It enters the pipeline at stage I and runs the rule above, and one that
 finds nothing due changes nothing. Ingress never waits for a tag.
 
 Resend requester
@@ -305,7 +307,23 @@ The requester has ``RESEND_ENTRIES`` entries; the entry index is the tag.
 Each entry holds session, first and last number and a state: free, waiting,
 presented or open. A request made in stage T takes the lowest-numbered free
 entry one cycle later, and it counts against the free entries from its T
-cycle on, so the transaction behind it needs a second free entry. Waiting
+cycle on, so the transaction behind it needs a second free entry.
+
+When no entry is free, a request takes over the lowest-numbered open entry of
+its own session instead, and the entry's old range is forgotten. Its numbers
+stay marked in the session's requested bits and covered count, so none of
+them is asked for twice. Stage T therefore may make a request when an entry
+is free, or when its session owns an open entry that the request one cycle
+ahead does not take over. Whether the request gets a free entry or takes
+over an open one is settled in the cycle of allocation, so an entry that has
+freed meanwhile is taken first. An open entry that the request's own window
+advance frees in that same cycle still counts as open and can be taken over.
+A take-over counts as a request made. Without this rule the block can stop
+for good. An
+open entry frees only when its session passes the entry's last number, and a
+no-slot drop or a redo can make a new request for a number that an open entry
+covers necessary. With every entry open and each waiting for such a number,
+no session can make its request (design review table, row M1). Waiting
 entries are presented one at a time in the order in which they were made.
 ``rr_req`` and its fields hold until ``rr_ack`` is sampled high with
 ``rr_ack_tag`` equal to ``rr_tag``; ``rr_req`` is low in the next cycle and the
