@@ -67,7 +67,8 @@
       "+test=rules +seed=6",
       "+test=apb +seed=7",
       "+test=resets +seed=8",
-      "+test=crossing +seed=9"
+      "+test=crossing +seed=9",
+      "+test=entries +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -153,12 +153,12 @@ later, with how the specification avoids it and the run that covers it.
        only when its session passes its last number, so the repeat never gets
        a tag and the sessions wait forever.
      - high
-     - Open. The model passes when a request that finds no free entry takes
-       over the lowest open entry of its own session, and a waiting session
-       that owns an open entry also gets a deferred request. The RTL does not
-       have this rule yet.
-     - message model run ``messages_spec_entries`` (fails as intended); no
-       bench run yet
+     - A request that finds no free entry takes over the lowest open entry of
+       its own session, and a waiting session that owns an open entry also
+       gets a deferred request (section Resend requester). The model passes
+       with this rule.
+     - message model run ``messages_spec_entries`` (fails as intended);
+       bench run ``+test=entries`` (stops on the RTL without the rule)
    * - M2
      - Found by the message model. An entry acknowledged after its session
        had passed its last number never freed, because the entries compared
@@ -166,8 +166,8 @@ later, with how the specification avoids it and the run that covers it.
      - high
      - The entry keeps a passed flag from the advance, and frees on the
        acknowledge when the flag is set.
-     - message model run ``messages_no_ack_free``; the RTL's requester keeps
-       the flag
+     - message model run ``messages_no_ack_free``; bench run
+       ``+test=entries``
    * - W1
      - Found by mutant analysis. The stash record's oldest entry can never be
        needed, because the record is searched one cycle early and the write

@@ -189,6 +189,12 @@ model in which every entry freed at its acknowledge also passed (8,579,637
 states), but that rule gives up the range compares that the requester's entries
 are sized for.
 
+The bench run ``+test=entries`` tells this trace at the block's size, with
+eight sessions each holding E + 2 and owning an open request for E to E + 1,
+the other 248 hold slots taken, and every resend of E + 1 dropped for lack of
+a slot. A second part reaches the same stop through redo. On the RTL before
+the rule, every session stopped with its waiting bit set.
+
 An entry acknowledged after it passed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -199,6 +205,11 @@ holds 4, asks for 3 (tag 1), and 3 arrives (E = 5). Both requests are
 acknowledged after E has passed them. If the entries compared only on a window
 advance, neither would free, and session 1, which holds 2 and has lost 1, would
 wait for a tag forever.
+
+The same bench run holds the acknowledges of all eight tags back while each
+session's missing number arrives by itself, and then checks that eight other
+sessions get tags 0 to 7. It also sweeps the acknowledge from 4 cycles before
+to 10 cycles after the pass.
 
 Stash record depth
 ~~~~~~~~~~~~~~~~~~
@@ -291,7 +302,10 @@ Decisions
 ---------
 
 These are the points where the specification left a choice or where the
-models needed one. The first three are not in the specification yet.
+models needed one. The first two are now rules of the specification
+(sections Resend requester and Bypasses). The block differs from the third:
+it frees a run's slots two cycles after the accept (section Message rules), which
+costs at most a no-slot drop and a repeated request.
 
 * A request with no free entry takes over the lowest open entry of its own
   session, and a waiting session that owns an open entry gets a deferred

@@ -168,6 +168,9 @@ module isv
 
   logic         tag_available;
   logic         tag_free;
+  logic [SESSIONS-1:0] can_take;
+  logic [6:0]   candidate_session;
+  logic         candidate_owner;
   logic         request_valid;
   logic [6:0]   request_session;
   logic [31:0]  request_base;
@@ -273,6 +276,9 @@ module isv
     .release_stash       (release_stash),
     .tag_available       (tag_available),
     .tag_free            (tag_free),
+    .can_take            (can_take),
+    .candidate_session   (candidate_session),
+    .candidate_owner     (candidate_owner),
     .request_valid       (request_valid),
     .request_session     (request_session),
     .request_base        (request_base),
@@ -392,31 +398,36 @@ module isv
   isv_requester #(
     .ENTRIES (RESEND_ENTRIES)
   ) u_requester (
-    .clk              (clk),
-    .reset            (reset),
-    .request_valid    (request_valid),
-    .request_session  (request_session),
-    .request_base     (request_base),
-    .request_first    (request_first),
-    .request_last     (request_last),
-    .request_need     (request_need),
-    .request_range    (request_range),
-    .tag_available    (tag_available),
-    .tag_free         (tag_free),
-    .advance_valid    (advance_valid),
-    .advance_session  (advance_session),
-    .advance_expected (advance_expected),
-    .cancel_valid     (cancel_valid),
-    .cancel_session   (cancel_session),
-    .rr_req           (rr_req),
-    .rr_tag           (rr_tag),
-    .rr_session       (rr_session),
-    .rr_seq           (rr_seq),
-    .rr_last          (rr_last),
-    .rr_ack           (rr_ack),
-    .rr_ack_tag       (rr_ack_tag),
-    .count_request    (count_request),
-    .count_ack_error  (count_ack_error)
+    .clk               (clk),
+    .reset             (reset),
+    .request_valid     (request_valid),
+    .request_session   (request_session),
+    .request_base      (request_base),
+    .request_first     (request_first),
+    .request_last      (request_last),
+    .request_need      (request_need),
+    .request_range     (request_range),
+    .tag_available     (tag_available),
+    .tag_free          (tag_free),
+    .i_session         (i_session),
+    .stall             (stall),
+    .can_take          (can_take),
+    .candidate_session (candidate_session),
+    .candidate_owner   (candidate_owner),
+    .advance_valid     (advance_valid),
+    .advance_session   (advance_session),
+    .advance_expected  (advance_expected),
+    .cancel_valid      (cancel_valid),
+    .cancel_session    (cancel_session),
+    .rr_req            (rr_req),
+    .rr_tag            (rr_tag),
+    .rr_session        (rr_session),
+    .rr_seq            (rr_seq),
+    .rr_last           (rr_last),
+    .rr_ack            (rr_ack),
+    .rr_ack_tag        (rr_ack_tag),
+    .count_request     (count_request),
+    .count_ack_error   (count_ack_error)
   );
 
   // merge and egress

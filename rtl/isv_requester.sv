@@ -1,8 +1,10 @@
 // Resend requester: the request entries, their order and the rr port.
 // A request from stage T is registered for one cycle, in which we add the
 // positions to the expected number, and then takes the lowest free entry.
-// Waiting entries are presented oldest first, and an entry frees once it is
-// open and its session's expected number has passed its last number.
+// With no entry free it takes over the lowest open entry of its own session
+// instead, and that entry's old range is forgotten. Waiting entries are
+// presented oldest first, and an entry frees once it is open and its
+// session's expected number has passed its last number.
 module isv_requester
   import isv_pkg::*;
 #(
@@ -21,6 +23,15 @@ module isv_requester
   input  range_t      request_range,
   output logic        tag_available,
   output logic        tag_free,
+
+  // stage I session and the stall of stages I and T
+  input  logic [6:0]  i_session,
+  input  logic        stall,
+
+  // deferred candidate
+  output logic [SESSIONS-1:0] can_take,
+  input  logic [6:0]  candidate_session,
+  output logic        candidate_owner,
 
   // window advance and set-up from stage T
   input  logic        advance_valid,
@@ -60,11 +71,13 @@ module isv_requester
 
   logic [ENTRIES-1:0] free;
   logic [ENTRIES-1:0] waiting;
+  logic [ENTRIES-1:0] open;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       free[e] = state[e] == ENTRY_FREE;
       waiting[e] = state[e] == ENTRY_WAITING;
+      open[e] = state[e] == ENTRY_OPEN;
     end
   end
 
@@ -107,13 +120,86 @@ module isv_requester
 
   assign free_rest = free & (free - ENTRIES'(1));
   assign tag_free = free != '0;
-  assign tag_available = pending ? free_rest != '0 : free != '0;
 
-  // lowest free entry
+  // Stage T may also take over an open entry of its own session. We register
+  // the entries' session compares with stage T's session and the compare with
+  // the pending request's session, so that this term starts at flops. An entry
+  // allocated meanwhile is waiting, so its stale compare is never read.
+  logic [ENTRIES-1:0] t_match;
+  logic               pending_match;
+  logic [6:0]         t_session_next;
+
+  assign t_session_next = stall ? request_session : i_session;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      t_match[e] <= session[e] == t_session_next;
+    end
+    pending_match <= request_session == i_session;
+  end
+
+  logic [ENTRIES-1:0] t_own;
+  logic [ENTRIES-1:0] t_own_rest;
+  logic               pending_takes_own;
+
+  assign t_own = open & t_match;
+  assign pending_takes_own = pending && !tag_free && pending_match;
+  assign t_own_rest = pending_takes_own ? t_own & (t_own - ENTRIES'(1)) : t_own;
+  assign tag_available = (pending ? free_rest != '0 : free != '0) || t_own_rest != '0;
+
+  // lowest free entry, or else the lowest open entry of the request's session
+  logic [ENTRIES-1:0] pending_own;
+  logic [ENTRIES-1:0] pending_own_rest;
   logic [ENTRIES-1:0] allocate;
 
-  assign allocate = pending ? free & ~free_rest : '0;
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      pending_own[e] = open[e] && session[e] == pending_session;
+    end
+  end
+
+  assign pending_own_rest = pending_own & (pending_own - ENTRIES'(1));
+
+  always_comb begin
+    allocate = '0;
+    if (pending && tag_free) begin
+      allocate = free & ~free_rest;
+    end else if (pending) begin
+      allocate = pending_own & ~pending_own_rest;
+    end
+  end
+
   assign count_request = pending;
+
+  // A session can take an entry while any entry is free, and otherwise only
+  // when it owns an open entry. We register this for the deferred candidate,
+  // which keeps the search over 128 sessions off the entries' state. The
+  // candidate is checked again at issue, so the extra cycle costs nothing.
+  logic [SESSIONS-1:0] owners;
+
+  always_comb begin
+    owners = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (open[e]) begin
+        owners[session[e]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    can_take <= tag_free ? '1 : owners;
+  end
+
+  // open entry of the candidate, checked at issue
+  logic [ENTRIES-1:0] candidate_own;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      candidate_own[e] = open[e] && session[e] == candidate_session;
+    end
+  end
+
+  assign candidate_owner = candidate_own != '0;
 
   // window advance and set-up, registered with the request so that they meet
   // the entries in the order of stage T

@@ -68,6 +68,9 @@ module isv_tracker
   // resend requester
   input  logic         tag_available,
   input  logic         tag_free,
+  input  logic [SESSIONS-1:0] can_take,
+  output logic [6:0]   candidate_session,
+  input  logic         candidate_owner,
   output logic         request_valid,
   output logic [6:0]   request_session,
   output logic [31:0]  request_base,
@@ -1026,11 +1029,12 @@ module isv_tracker
   logic [6:0]  deferred_candidate_session;
   logic        deferred_in_flight;
 
+  // lowest waiting session that can take an entry
   always_comb begin
     deferred_found = 1'b0;
     deferred_session = '0;
     for (int s = SESSIONS - 1; s >= 0; s--) begin
-      if (waiting_flops[s]) begin
+      if (waiting_flops[s] && can_take[s]) begin
         deferred_found = 1'b1;
         deferred_session = 7'(s);
       end
@@ -1069,9 +1073,11 @@ module isv_tracker
       transaction_seq = command_seq;
       transaction_enable = command_enable;
       transaction_half = command_step == 2'd1;
-    end else if (deferred_candidate && tag_free && !deferred_in_flight) begin
+    end else if (deferred_candidate && (tag_free || candidate_owner) && !deferred_in_flight) begin
       transaction_valid = 1'b1;
     end
   end
+
+  assign candidate_session = deferred_candidate_session;
 
 endmodule

@@ -111,6 +111,7 @@ package isv_bench_pkg;
     bit [31:0] host_first = '0;
     bit [31:0] host_last = '0;
     longint host_ack_cycle = 0;
+    longint last_ack_cycle = -1;
     bit ack_injection = 0;
     bit inject_ack = 0;
     bit [4:0] inject_tag = '0;
@@ -418,6 +419,7 @@ package isv_bench_pkg;
         if (vif.rr_ack) begin
           if (vif.rr_req && vif.rr_ack_tag == vif.rr_tag) begin
             if (model_checking) model.ack(vif.rr_tag);
+            last_ack_cycle = cycle;
             if (host_presenting && host_resend_on) schedule_resend(host_session, host_first, host_last);
             host_presenting = 0;
           end else if (model_checking) begin
@@ -1235,10 +1237,11 @@ package isv_bench_pkg;
       wait_quiet("example 3");
       expect_check("example 3", mark);
 
-      // Example 4 on a full hold buffer. Every session that holds messages keeps
-      // a request entry or waits for one, so with at most 32 entries no tag is
-      // free for the no-slot drops: they wait, and the deferred request asks
-      // for them as one range when a tag frees.
+      // Example 4 on a full hold buffer. Every entry is busy, so the first
+      // no-slot drop takes over the session's open entry. The host holds that
+      // request unacknowledged, so the later drops find no open entry and
+      // wait. Once it is acknowledged the entry is open again, and one
+      // deferred request asks for the rest as a run.
       x = 16;
       setup_session(x, 100);
       for (int s = 17; s <= 48; s++) setup_session(s, 0);
@@ -1255,16 +1258,18 @@ package isv_bench_pkg;
       wait_sent();
       wait_cycles(40);
       check(model.held_total == HOLD_SLOTS, $sformatf("example 4 filled %0d hold slots", model.held_total));
+      host_ack_on = 0;
       send_range(x, 101, 104, 0, 4);
       wait_sent();
       wait_cycles(40);
       check_status(x, "example 4, no-slot drops");
+      expect_add(x, 101, 101);
       expect_check("example 4, no-slot drops", mark);
-      send(17, 0, 1, 4);
-      wait_sent();
-      wait_cycles(40);
-      expect_add(x, 101, 104);
+      host_ack_on = 1;
+      wait_request(mark, x, 102, 104, "example 4, deferred request");
+      expect_add(x, 102, 104);
       expect_check("example 4, deferred request", mark);
+      send(17, 0, 1, 4);
       send_range(x, 101, 104, 1, 20);
       send(x, 100, 1, 20);
       for (int s = 17 + entries - 1; s <= 48; s++) expect_add(s, 0, 0);
@@ -1312,7 +1317,9 @@ package isv_bench_pkg;
       // A session waits with a beyond request due and every tag busy, and its
       // window lacks only the number at p, which has been asked for. That
       // number arrives a few cycles behind the advance that frees a tag, so
-      // the hold or the deferred request makes the beyond request.
+      // the hold or the deferred request makes the beyond request. The host
+      // holds the session's own requests unacknowledged, because with an open
+      // entry the session would take it over instead of waiting.
       for (int round = 0; round < 28; round++) begin
         int p;
         int used;
@@ -1323,6 +1330,15 @@ package isv_bench_pkg;
         for (int s = 71; s < 71 + entries - used; s++) setup_session(s, 0);
         mark = dut_requests.size();
         expect_clear();
+        for (int s = 71; s < 71 + entries - used; s++) begin
+          lose(s, 0);
+          send(s, 1, 0, 2);
+          expect_add(s, 0, 0);
+        end
+        wait_sent();
+        wait_cycles(40);
+        expect_check("hold behind a freed tag, other sessions", mark);
+        host_ack_on = 0;
         lose(x, 100);
         lose(x, 32'(100 + p));
         for (int q = 1; q <= 8; q++) begin
@@ -1334,27 +1350,23 @@ package isv_bench_pkg;
           expect_add(x, 100, 100);
           expect_add(x, 32'(100 + p), 32'(100 + p));
         end
-        for (int s = 71; s < 71 + entries - used; s++) begin
-          lose(s, 0);
-          send(s, 1, 0, 2);
-          expect_add(s, 0, 0);
-        end
         send(x, 110, 0, 4);
         wait_sent();
         wait_cycles(40);
         check(model.waiting[x], "hold behind a freed tag: the model does not mark the session waiting");
-        expect_check("hold behind a freed tag, every tag busy", mark);
+        check_status(x, "hold behind a freed tag, every tag busy");
         send(71, 0, 1, 4);
         send(x, 32'(100 + p), 1, round % 4);
         wait_sent();
         wait_cycles(40);
+        check_status(x, $sformatf("hold at %0d behind a freed tag", p));
         expect_add(x, 109, 110);
-        expect_check($sformatf("hold at %0d behind a freed tag", p), mark);
+        host_ack_on = 1;
         send(x, 100, 1, 4);
         send_range(x, 109, 110, 1, 0);
         for (int s = 72; s < 71 + entries - used; s++) send(s, 0, 1, 1);
         wait_quiet("hold behind a freed tag");
-        expect_check("hold behind a freed tag", mark);
+        expect_check($sformatf("hold at %0d behind a freed tag", p), mark);
       end
 
       // Digest stash: X holds 101 to 108; then in consecutive cycles Y 10, even
@@ -2171,6 +2183,309 @@ package isv_bench_pkg;
       check_counters("crossing");
     endtask
 
+    // Entry findings of the models document
+    int fill_top[SESSIONS];
+
+    task wait_listed_requests(int mark, expected_request_t list[$], int timeout, output bit seen_all);
+      int waited;
+      waited = 0;
+      forever begin
+        seen_all = 1;
+        foreach (list[i]) begin
+          if (!request_seen(mark, list[i].session, list[i].first, list[i].last)) seen_all = 0;
+        end
+        if (seen_all || waited >= timeout) break;
+        @(posedge vif.clk);
+        waited++;
+      end
+    endtask
+
+    // Every predicted request presented and acknowledged
+    task wait_acknowledged(string where);
+      int waited;
+      waited = 0;
+      while ((model.pending.size() > 0 || host_presenting || vif.rr_req) && waited < 4000) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      check(waited < 4000, $sformatf("%s: requests still outstanding after %0d cycles", where, waited));
+    endtask
+
+    // Sessions from first on fill the hold buffer to its last slot. Each loses
+    // its number 0 and holds up to eight numbers behind it, so each waits for
+    // an entry while every entry is open.
+    task fill_hold_buffer(int first, output int last);
+      int left;
+      left = HOLD_SLOTS - model.held_total;
+      last = first - 1;
+      while (left > 0) begin
+        last++;
+        fill_top[last] = left < 8 ? left : 8;
+        setup_session(last, 0);
+        lose(last, 0);
+        send_range(last, 1, fill_top[last], 0, 1);
+        left -= fill_top[last];
+      end
+      wait_sent();
+      wait_cycles(40);
+      check(model.held_total == HOLD_SLOTS, $sformatf("the fill left %0d hold slots free",
+                                                     HOLD_SLOTS - model.held_total));
+    endtask
+
+    // Each filler gets a deferred request for its number 0 once an entry
+    // frees, and the resend drains it. We free one entry at a time, because
+    // the design issues deferred requests one at a time and the model hands
+    // out a freed entry at once.
+    task drain_fillers(int mark, int first, int last, string where);
+      for (int s = first; s <= last; s++) begin
+        expect_add(s, 0, 0);
+        wait_request(mark, s, 0, 0, where);
+        send(s, 0, 1, 20);
+        wait_sent();
+      end
+    endtask
+
+    task check_delivered(int s, bit [31:0] final_seq, string where);
+      check(model.expected[s] == final_seq && model.occupancy[s] == '0 && !model.waiting[s],
+            $sformatf("%s: session %0d ends at %0d, not %0d", where, s, model.expected[s], final_seq));
+      check_status(s, where);
+    endtask
+
+    // The design's own state of each session whose listed request never
+    // came, read through STATUS
+    task report_stopped(int mark, expected_request_t list[$], string where);
+      bit [31:0] result0;
+      bit [31:0] result1;
+      longint quiet;
+      quiet = dut_requests.size() > 0 ? cycle - dut_requests[dut_requests.size() - 1].cycle : cycle;
+      foreach (list[i]) begin
+        if (!request_seen(mark, list[i].session, list[i].first, list[i].last)) begin
+          apb_write_ok(ADDR_CMD_SESSION, {24'd0, 1'b0, 7'(list[i].session)});
+          command(OP_STATUS, result0, result1);
+          check(0, $sformatf("%s: session %0d stops at %0d with waiting %0d, and no request for %0d to %0d in %0d cycles",
+                             where, list[i].session, result0, result1[25], list[i].first, list[i].last, quiet));
+        end
+      end
+    endtask
+
+    // M1 and M2 of the models document, section "Findings", at the block's
+    // scale: every tag in use, 256 hold slots and a window of 8
+    task test_entries();
+      int mark;
+      int repeat_mark;
+      int last_filler;
+      int pair;
+      int idle;
+      bit seen_all;
+      bit [31:0] base[SESSIONS];
+      bit [31:0] e;
+      expected_request_t repeats[$];
+      set_host(1, 3, 0);
+      model.strict_tags = 1;
+
+      // M1, models document section "Entries that cannot free", with no-slot drops
+      // Each session holds E + 2 and has its request for E to E + 1 open on a
+      // tag of its own. Fillers take every other hold slot and wait for a tag.
+      // The resend of E + 1 arrives first and finds no slot, then E passes, so
+      // each session needs E + 1 again while its own entry still covers it.
+      // Without the take-over of an open entry no session can ask, and none
+      // of the numbers held or waiting is ever delivered.
+      for (int s = 0; s < entries; s++) begin
+        setup_session(s, 32'(1000 * s + 500));
+        base[s] = next_seq[s];
+      end
+      mark = dut_requests.size();
+      expect_clear();
+      for (int s = 0; s < entries; s++) begin
+        lose(s, base[s]);
+        lose(s, base[s] + 1);
+        send(s, base[s] + 2, 0, 2);
+        expect_add(s, base[s], base[s] + 1);
+      end
+      wait_sent();
+      wait_acknowledged("M1 no-slot, first requests");
+      check(model.entries_in_state(ENTRY_OPEN) == entries,
+            $sformatf("M1 no-slot: %0d entries open, expected all %0d", model.entries_in_state(ENTRY_OPEN), entries));
+      fill_hold_buffer(entries, last_filler);
+      expect_check("M1 no-slot, buffer full", mark);
+
+      repeats.delete();
+      repeat_mark = dut_requests.size();
+      for (int s = 0; s < entries; s++) begin
+        send(s, base[s] + 1, 1, 0);
+        repeats.push_back('{s, base[s] + 1, base[s] + 1});
+      end
+      for (int s = 0; s < entries; s++) send(s, base[s], 1, 0);
+      wait_sent();
+      wait_listed_requests(repeat_mark, repeats, 2000, seen_all);
+      if (!seen_all) begin
+        report_stopped(repeat_mark, repeats, "M1 no-slot");
+        return;
+      end
+      foreach (repeats[i]) expected_list.push_back(repeats[i]);
+      for (int s = 0; s < entries; s++) send(s, base[s] + 1, 1, 20);
+      drain_fillers(mark, entries, last_filler, "M1 no-slot, fillers");
+      wait_quiet("M1 no-slot");
+      expect_check("M1 no-slot", mark);
+      for (int s = 0; s < entries; s++) check_delivered(s, base[s] + 3, "M1 no-slot");
+      for (int s = entries; s <= last_filler; s++) check_delivered(s, 32'(fill_top[s] + 1), "M1 no-slot, fillers");
+
+      // M1 with redo, and two take-overs of one session back to back
+      // Sessions below pair hold an open request for E to E + 9, made when
+      // E + 9 came first. Its resend comes early and sets redo, so when E
+      // passes, E + 1 to E + 9 are due again. Session pair holds E + 1 and
+      // E + 3 and has open entries for E and for E + 2. With the buffer full,
+      // the resend of E + 2 and the client's E + 4 are dropped back to back,
+      // and the second drop must take the entry that the first one left.
+      pair = entries - 2;
+      for (int s = 0; s <= pair; s++) begin
+        setup_session(s, 32'(7000 + 100 * s));
+        base[s] = next_seq[s];
+      end
+      mark = dut_requests.size();
+      expect_clear();
+      for (int s = 0; s < pair; s++) begin
+        for (int q = 0; q <= 8; q++) lose(s, base[s] + q);
+        send(s, base[s] + 9, 0, 2);
+        expect_add(s, base[s], base[s] + 9);
+      end
+      lose(pair, base[pair]);
+      lose(pair, base[pair] + 2);
+      send(pair, base[pair] + 1, 0, 2);
+      send(pair, base[pair] + 3, 0, 2);
+      expect_add(pair, base[pair], base[pair]);
+      expect_add(pair, base[pair] + 2, base[pair] + 2);
+      wait_sent();
+      wait_acknowledged("M1 redo, first requests");
+      check(model.entries_in_state(ENTRY_OPEN) == entries,
+            $sformatf("M1 redo: %0d entries open, expected all %0d", model.entries_in_state(ENTRY_OPEN), entries));
+      fill_hold_buffer(entries, last_filler);
+      expect_check("M1 redo, buffer full", mark);
+
+      repeats.delete();
+      repeat_mark = dut_requests.size();
+      send(pair, base[pair] + 2, 1, 0);
+      send(pair, base[pair] + 4, 0, 0);
+      repeats.push_back('{pair, base[pair] + 2, base[pair] + 2});
+      repeats.push_back('{pair, base[pair] + 4, base[pair] + 4});
+      for (int s = 0; s < pair; s++) begin
+        send(s, base[s] + 9, 1, 0);
+        send(s, base[s], 1, 0);
+        repeats.push_back('{s, base[s] + 1, base[s] + 9});
+      end
+      wait_sent();
+      wait_listed_requests(repeat_mark, repeats, 2000, seen_all);
+      if (!seen_all) begin
+        report_stopped(repeat_mark, repeats, "M1 redo");
+        return;
+      end
+      foreach (repeats[i]) expected_list.push_back(repeats[i]);
+      send(pair, base[pair], 1, 20);
+      send(pair, base[pair] + 2, 1, 20);
+      send(pair, base[pair] + 4, 1, 20);
+      for (int s = 0; s < pair; s++) begin
+        send(s, base[s] + 1, 1, 20);
+        send_range(s, base[s] + 2, base[s] + 9, 1, 0);
+      end
+      drain_fillers(mark, entries, last_filler, "M1 redo, fillers");
+      wait_quiet("M1 redo");
+      expect_check("M1 redo", mark);
+      for (int s = 0; s < pair; s++) check_delivered(s, base[s] + 10, "M1 redo");
+      check_delivered(pair, base[pair] + 5, "M1 redo");
+      for (int s = entries; s <= last_filler; s++) check_delivered(s, 32'(fill_top[s] + 1), "M1 redo, fillers");
+      check_events("M1 redo", 16);
+
+      // M2, models document section "An entry acknowledged after it passed"
+      // The host holds its acknowledge back while each session's missing
+      // number E arrives by itself, so every entry is presented or waiting
+      // when its session passes it. Each must free on its acknowledge. Other
+      // sessions then ask, and they own no entry to take over, so they get a
+      // tag only if the entries freed.
+      host_ack_on = 0;
+      for (int s = 0; s < 2 * entries; s++) begin
+        setup_session(s, 32'(20000 + 10 * s));
+        base[s] = next_seq[s];
+      end
+      mark = dut_requests.size();
+      expect_clear();
+      for (int s = 0; s < entries; s++) begin
+        lose(s, base[s]);
+        send(s, base[s] + 1, 0, 2);
+        expect_add(s, base[s], base[s]);
+      end
+      wait_sent();
+      wait_cycles(40);
+      for (int s = 0; s < entries; s++) send(s, base[s], 0, 2);
+      wait_sent();
+      wait_cycles(40);
+      check(model.entries_in_use() == entries && model.entries_in_state(ENTRY_OPEN) == 0,
+            $sformatf("M2: %0d entries in use and %0d open before the acknowledges, expected %0d and 0",
+                      model.entries_in_use(), model.entries_in_state(ENTRY_OPEN), entries));
+      for (int s = 0; s < entries; s++) check_status(s, "M2, passed before the acknowledge");
+      host_ack_on = 1;
+      wait_acknowledged("M2 late acknowledges");
+      repeat_mark = dut_requests.size();
+      repeats.delete();
+      for (int s = entries; s < 2 * entries; s++) begin
+        lose(s, base[s]);
+        send(s, base[s] + 1, 0, 2);
+        expect_add(s, base[s], base[s]);
+        repeats.push_back('{s, base[s], base[s]});
+      end
+      wait_sent();
+      wait_listed_requests(repeat_mark, repeats, 2000, seen_all);
+      if (!seen_all) begin
+        report_stopped(repeat_mark, repeats, "M2");
+        return;
+      end
+      for (int i = 0; i < entries; i++) begin
+        check(dut_requests[repeat_mark + i].tag == i,
+              $sformatf("M2: request %0d after the late acknowledges has tag %0d, expected %0d", i,
+                        dut_requests[repeat_mark + i].tag, i));
+      end
+      for (int s = entries; s < 2 * entries; s++) send(s, base[s], 1, 2);
+      wait_quiet("M2");
+      expect_check("M2", mark);
+      for (int s = 0; s < 2 * entries; s++) check_delivered(s, base[s] + 2, "M2");
+
+      // M2 with the acknowledge moved cycle by cycle across the advance
+      // The lag counts from the cycle that accepts the missing number to the
+      // acknowledge, so lag 1 lands with the advance in stage T. The other
+      // entries are free, and an entry that stays busy shows as tag 1 on the
+      // next request.
+      set_host(24, 24, 0);
+      setup_session(0, 32'd40000);
+      for (int lag = -4; lag <= 11; lag++) begin
+
+        // Request, whose tag shows how the previous lag ended
+        mark = dut_requests.size();
+        e = next_seq[0];
+        lose(0, e);
+        send(0, e + 1, 0, 2);
+        wait_request(mark, 0, e, e, "M2 acknowledge lag");
+        if (dut_requests.size() > mark && lag > -4)
+          check(dut_requests[mark].tag == 0,
+                $sformatf("M2: after an acknowledge at lag %0d the next request has tag %0d, not 0", lag - 1,
+                          dut_requests[mark].tag));
+        if (lag == 11) break;
+
+        // A beat queued now is taken idle + 2 cycles later, and the host's
+        // acknowledge acts one cycle after host_ack_cycle
+        idle = int'(host_ack_cycle - lag - cycle - 1);
+        send(0, e, 0, idle);
+        wait_sent();
+        wait_cycles(40);
+        check(last_ack_cycle - ingress_cycle == lag, $sformatf("M2: acknowledge at lag %0d, meant %0d",
+                                                               last_ack_cycle - ingress_cycle, lag));
+        next_seq[0] = e + 2;
+      end
+      send(0, next_seq[0], 1, 2);
+      wait_quiet("M2 acknowledge lag");
+      check_delivered(0, next_seq[0] + 2, "M2 acknowledge lag");
+
+      check_counters("entries");
+    endtask
+
     task run();
       for (int s = 0; s < SESSIONS; s++) begin
         session_active[s] = 0;
@@ -2205,6 +2520,7 @@ package isv_bench_pkg;
         "apb": test_apb();
         "resets": test_resets();
         "crossing": test_crossing();
+        "entries": test_entries();
         default: check(0, $sformatf("unknown test %s", test_name));
       endcase
 

@@ -71,17 +71,6 @@ package isv_ref_pkg;
   } egress_t;
 
   typedef struct {
-    bit [6:0] session;
-    bit [31:0] first;
-    bit [31:0] last;
-    int tag;
-    int other_tag;
-    bit floating;
-    longint serial;
-    int generation;
-  } request_t;
-
-  typedef struct {
     entry_state_e state;
     bit [6:0] session;
     bit [31:0] first;
@@ -91,6 +80,20 @@ package isv_ref_pkg;
     int generation;
     longint freed;
   } entry_t;
+
+  // A predicted request keeps what its entry held before, so that the
+  // scoreboard can put it back when the design takes another entry
+  typedef struct {
+    bit [6:0] session;
+    bit [31:0] first;
+    bit [31:0] last;
+    int tag;
+    bit [MAX_ENTRIES-1:0] tags_allowed;
+    entry_t prior;
+    bit floating;
+    longint serial;
+    int generation;
+  } request_t;
 
   typedef struct {
     int code;
@@ -252,6 +255,15 @@ package isv_ref_pkg;
       return count;
     endfunction
 
+    function int entries_in_state(entry_state_e state);
+      int count;
+      count = 0;
+      for (int t = 0; t < entries; t++) begin
+        if (entry[t].state == state) count++;
+      end
+      return count;
+    endfunction
+
     // An entry that the current transaction freed is not offered to the
     // transaction's own request. The specification leaves that order open, so
     // the scoreboard takes either tag.
@@ -260,6 +272,52 @@ package isv_ref_pkg;
         if (entry[t].state == ENTRY_FREE && (include_own || entry[t].freed != serial)) return t;
       end
       return -1;
+    endfunction
+
+    // An entry that the current transaction freed by its advance still counts
+    // as open for the transaction's own request, because the design frees it
+    // two cycles after the advance leaves T
+    function int lowest_open_entry(int s, bit include_own = 0);
+      for (int t = 0; t < entries; t++) begin
+        if (entry[t].session == s && (entry[t].state == ENTRY_OPEN
+            || (include_own && entry[t].state == ENTRY_FREE && entry[t].freed == serial))) return t;
+      end
+      return -1;
+    endfunction
+
+    function bit can_take_entry(int s);
+      return lowest_free_entry() >= 0 || lowest_open_entry(s) >= 0;
+    endfunction
+
+    // Entry of a request of session s: the lowest free entry, or else the
+    // lowest open entry of the session, which the request takes over; -1 when
+    // the request waits. The mask gives the tags that the scoreboard takes.
+    // Where the transaction freed an entry itself, the design may also take
+    // that entry as free, or make the request later as a deferred one.
+    function int request_entry(int s, output bit [MAX_ENTRIES-1:0] allowed, output bit late);
+      int free_tag;
+      int own_free_tag;
+      int open_tag;
+      int taken_tag;
+      allowed = '0;
+      late = 0;
+      free_tag = lowest_free_entry();
+      own_free_tag = lowest_free_entry(1);
+      if (free_tag >= 0) begin
+        allowed[free_tag] = 1;
+        allowed[own_free_tag] = 1;
+        return free_tag;
+      end
+      taken_tag = lowest_open_entry(s, 1);
+      if (taken_tag < 0) return -1;
+      open_tag = lowest_open_entry(s);
+      allowed[taken_tag] = 1;
+      if (open_tag >= 0) allowed[open_tag] = 1;
+      if (own_free_tag >= 0) begin
+        allowed[own_free_tag] = 1;
+        late = 1;
+      end
+      return taken_tag;
     endfunction
 
     function bit passed(int s, bit [31:0] last);
@@ -281,13 +339,12 @@ package isv_ref_pkg;
       egress_queue[s].push_back('{beat, now, was_released});
     endfunction
 
-    function void make_request(int s, bit floating);
+    function void make_request(int s, int tag, bit [MAX_ENTRIES-1:0] allowed, bit floating);
       int p0;
       int p1;
-      int tag;
-      int other_tag;
       bit [31:0] first;
       bit [31:0] last;
+      entry_t prior;
       p0 = -1;
       for (int p = 0; p <= 8; p++) begin
         if (p0 < 0 && position_missing(s, p)) p0 = p;
@@ -308,37 +365,40 @@ package isv_ref_pkg;
         last = expected[s] + need[s] - 1;
         covered[s] = need[s];
       end
-      tag = lowest_free_entry();
-      other_tag = lowest_free_entry(1);
+      prior = entry[tag];
       entry[tag] = '{ENTRY_WAITING, s[6:0], first, last, 1'b0, serial, generation[s], -1};
-      pending.push_back('{s[6:0], first, last, tag, other_tag, floating, serial, generation[s]});
+      pending.push_back('{s[6:0], first, last, tag, allowed, prior, floating, serial, generation[s]});
       counter[CNT_REQUESTS]++;
     endfunction
 
     // The request decision that ends every transaction of an enabled session
     function void request_rule(int s, bit floating);
+      int tag;
+      bit [MAX_ENTRIES-1:0] allowed;
+      bit late;
       if (!request_due(s)) begin
         waiting[s] = 0;
         return;
       end
-      if (lowest_free_entry() < 0) begin
+      tag = request_entry(s, allowed, late);
+      if (tag < 0) begin
         waiting[s] = 1;
         settle_cycle[s] = now + SETTLE_CYCLES;
         return;
       end
-      make_request(s, floating || waiting[s]);
+      make_request(s, tag, allowed, floating || late || waiting[s]);
       waiting[s] = request_due(s);
       if (waiting[s]) settle_cycle[s] = now + SETTLE_CYCLES;
     endfunction
 
-    // Deferred request transactions while a tag is free, lowest session first
+    // Deferred request transactions, lowest waiting session that can take an
+    // entry first
     function void service_waiting();
       int s;
       forever begin
-        if (lowest_free_entry() < 0) break;
         s = -1;
         for (int i = 0; i < SESSIONS; i++) begin
-          if (s < 0 && waiting[i]) s = i;
+          if (s < 0 && waiting[i] && can_take_entry(i)) s = i;
         end
         if (s < 0) break;
         request_rule(s, 1);
@@ -491,6 +551,8 @@ package isv_ref_pkg;
       bit all_floating;
       request_t item;
       int predicted;
+      bit restored_free;
+      restored_free = 0;
       index = -1;
       all_floating = 1;
       for (int i = 0; i < pending.size(); i++) begin
@@ -518,19 +580,26 @@ package isv_ref_pkg;
       end
       predicted = item.tag;
       if (predicted != tag) begin
-        if (strict_tags && tag != item.other_tag)
-          fail($sformatf("request session %0d %0d to %0d has tag %0d, the lowest free entry is %0d",
-                         session, first, last, tag, predicted));
-        if (entry[tag].state == ENTRY_FREE) begin
+        if (strict_tags && !item.tags_allowed[tag])
+          fail($sformatf("request session %0d %0d to %0d has tag %0d, expected tag %0d", session, first, last, tag,
+                         predicted));
+        if (entry[tag].state == ENTRY_FREE || (entry[tag].state == ENTRY_OPEN && entry[tag].session == session)) begin
           entry[tag] = entry[predicted];
-          entry[predicted].state = ENTRY_FREE;
+          entry[predicted] = item.prior;
+          if (item.prior.state == ENTRY_OPEN && passed(item.prior.session, item.prior.last)) begin
+            entry[predicted].state = ENTRY_FREE;
+            restored_free = 1;
+          end
         end else if (entry[tag].state == ENTRY_WAITING) begin
           entry_t swap;
           swap = entry[tag];
           entry[tag] = entry[predicted];
           entry[predicted] = swap;
           for (int i = 0; i < pending.size(); i++) begin
-            if (pending[i].tag == tag) pending[i].tag = predicted;
+            if (pending[i].tag == tag) begin
+              pending[i].tag = predicted;
+              pending[i].prior = item.prior;
+            end
           end
         end else begin
           fail($sformatf("request session %0d %0d to %0d takes tag %0d, which is still in use", session,
@@ -542,6 +611,7 @@ package isv_ref_pkg;
       entry[tag].state = ENTRY_PRESENTED;
       item.tag = tag;
       presented_log.push_back(item);
+      if (restored_free) service_waiting();
     endfunction
 
     // No number is asked for twice while its earlier request is open, unless a
