@@ -81,89 +81,32 @@ $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
 	$(call run_layout,flow/floorplan.tcl,$(SYNTH_NETLIST),$(FLOORPLAN_DIR)/$(TOP))
 	@grep "^floorplan:" $(FLOORPLAN_DIR)/$(TOP).log
 
-# Scan flops
-scan: $(SCAN_DIR)/$(TOP).odb
-$(SCAN_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/scan_swap.tcl $(LAYOUT_COMMON))
-$(SCAN_DIR)/$(TOP).odb: $(SCAN_DIR)/inputs.sha
-	$(call run_layout,flow/scan_swap.tcl,$(FLOORPLAN_DIR)/$(TOP).odb,$(SCAN_DIR)/$(TOP))
-	@grep "^scan swap:" $(SCAN_DIR)/$(TOP).log
+# Layout stages
+# Each stage reads the checkpoint of the one before it: $(1) target, $(2)
+# checkpoint folder, $(3) script, $(4) folder of the previous checkpoint, and
+# $(5) the log lines to show.
+define layout_stage
+$(1): $(2)/$(TOP).odb
+$(2)/inputs.sha: $(4)/$(TOP).odb FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $(3) $$(LAYOUT_COMMON))
+$(2)/$(TOP).odb: $(2)/inputs.sha
+	$$(call run_layout,$(3),$(4)/$(TOP).odb,$(2)/$(TOP))
+	$(if $(5),@grep "$(5)" $(2)/$(TOP).log | tail -6)
+endef
 
-# Power grid
-power: $(POWER_DIR)/$(TOP).odb
-$(POWER_DIR)/inputs.sha: $(SCAN_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/power_grid.tcl $(LAYOUT_COMMON))
-$(POWER_DIR)/$(TOP).odb: $(POWER_DIR)/inputs.sha
-	$(call run_layout,flow/power_grid.tcl,$(SCAN_DIR)/$(TOP).odb,$(POWER_DIR)/$(TOP))
-
-# Global placement
-global: $(GLOBAL_DIR)/$(TOP).odb
-$(GLOBAL_DIR)/inputs.sha: $(POWER_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/global_place.tcl $(LAYOUT_COMMON))
-$(GLOBAL_DIR)/$(TOP).odb: $(GLOBAL_DIR)/inputs.sha
-	$(call run_layout,flow/global_place.tcl,$(POWER_DIR)/$(TOP).odb,$(GLOBAL_DIR)/$(TOP))
-	@grep "^worst slack\|^tns" $(GLOBAL_DIR)/$(TOP).log
-
-# Scan chains
-stitch: $(STITCH_DIR)/$(TOP).odb
-$(STITCH_DIR)/inputs.sha: $(GLOBAL_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/scan_stitch.tcl $(LAYOUT_COMMON))
-$(STITCH_DIR)/$(TOP).odb: $(STITCH_DIR)/inputs.sha
-	$(call run_layout,flow/scan_stitch.tcl,$(GLOBAL_DIR)/$(TOP).odb,$(STITCH_DIR)/$(TOP))
-
-# Repair and detailed placement
-place: $(PLACED_DIR)/$(TOP).odb
-$(PLACED_DIR)/inputs.sha: $(STITCH_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/detail_place.tcl $(LAYOUT_COMMON))
-$(PLACED_DIR)/$(TOP).odb: $(PLACED_DIR)/inputs.sha
-	$(call run_layout,flow/detail_place.tcl,$(STITCH_DIR)/$(TOP).odb,$(PLACED_DIR)/$(TOP))
-	@grep "^worst slack\|^tns\|^Design area" $(PLACED_DIR)/$(TOP).log
+SLACK_LINES := ^worst slack\|^tns\|^Design area
+$(eval $(call layout_stage,scan,$(SCAN_DIR),flow/scan_swap.tcl,$(FLOORPLAN_DIR),^scan swap:))
+$(eval $(call layout_stage,power,$(POWER_DIR),flow/power_grid.tcl,$(SCAN_DIR)))
+$(eval $(call layout_stage,global,$(GLOBAL_DIR),flow/global_place.tcl,$(POWER_DIR),$(SLACK_LINES)))
+$(eval $(call layout_stage,stitch,$(STITCH_DIR),flow/scan_stitch.tcl,$(GLOBAL_DIR)))
+$(eval $(call layout_stage,place,$(PLACED_DIR),flow/detail_place.tcl,$(STITCH_DIR),$(SLACK_LINES)))
+$(eval $(call layout_stage,cts,$(CTS_DIR),flow/clock_tree.tcl,$(PLACED_DIR),$(SLACK_LINES)))
+$(eval $(call layout_stage,groute,$(GROUTE_DIR),flow/global_route.tcl,$(CTS_DIR),$(SLACK_LINES)\|overflow))
+$(eval $(call layout_stage,droute,$(DROUTE_DIR),flow/detail_route.tcl,$(GROUTE_DIR)))
+$(eval $(call layout_stage,fill,$(FILL_DIR),flow/fill.tcl,$(DROUTE_DIR)))
+$(eval $(call layout_stage,eco,$(ECO_DIR),flow/eco.tcl,$(FILL_DIR),$(SLACK_LINES)))
+$(eval $(call layout_stage,final,$(FINAL_DIR),flow/final.tcl,$(ECO_DIR)))
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DIR)/$(TOP).odb
-
-# Clock tree and repair
-cts: $(CTS_DIR)/$(TOP).odb
-$(CTS_DIR)/inputs.sha: $(PLACED_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/clock_tree.tcl $(LAYOUT_COMMON))
-$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.sha
-	$(call run_layout,flow/clock_tree.tcl,$(PLACED_DIR)/$(TOP).odb,$(CTS_DIR)/$(TOP))
-	@grep "^worst slack\|^tns\|^Design area" $(CTS_DIR)/$(TOP).log
-
-# Global routing and repair
-groute: $(GROUTE_DIR)/$(TOP).odb
-$(GROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/global_route.tcl $(LAYOUT_COMMON))
-$(GROUTE_DIR)/$(TOP).odb: $(GROUTE_DIR)/inputs.sha
-	$(call run_layout,flow/global_route.tcl,$(CTS_DIR)/$(TOP).odb,$(GROUTE_DIR)/$(TOP))
-	@grep "^worst slack\|^tns\|^Design area\|overflow" $(GROUTE_DIR)/$(TOP).log | tail -6
-
-# Detailed routing
-droute: $(DROUTE_DIR)/$(TOP).odb
-$(DROUTE_DIR)/inputs.sha: $(GROUTE_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/detail_route.tcl $(LAYOUT_COMMON))
-$(DROUTE_DIR)/$(TOP).odb: $(DROUTE_DIR)/inputs.sha
-	$(call run_layout,flow/detail_route.tcl,$(GROUTE_DIR)/$(TOP).odb,$(DROUTE_DIR)/$(TOP))
-
-# Fill
-fill: $(FILL_DIR)/$(TOP).odb
-$(FILL_DIR)/inputs.sha: $(DROUTE_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/fill.tcl $(LAYOUT_COMMON))
-$(FILL_DIR)/$(TOP).odb: $(FILL_DIR)/inputs.sha
-	$(call run_layout,flow/fill.tcl,$(DROUTE_DIR)/$(TOP).odb,$(FILL_DIR)/$(TOP))
-
-# Repair on the routed database
-eco: $(ECO_DIR)/$(TOP).odb
-$(ECO_DIR)/inputs.sha: $(FILL_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl $(LAYOUT_COMMON))
-$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
-	$(call run_layout,flow/eco.tcl,$(FILL_DIR)/$(TOP).odb,$(ECO_DIR)/$(TOP))
-	@grep "^worst slack\|^tns\|^Design area" $(ECO_DIR)/$(TOP).log | tail -5
-
-# Final database, DEF and netlist
-final: $(FINAL_DIR)/$(TOP).odb
-$(FINAL_DIR)/inputs.sha: $(ECO_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/final.tcl $(LAYOUT_COMMON))
-$(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha
-	$(call run_layout,flow/final.tcl,$(ECO_DIR)/$(TOP).odb,$(FINAL_DIR)/$(TOP))
 $(FINAL_DEF): $(FINAL_DIR)/$(TOP).odb
 
 # GDS

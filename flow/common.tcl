@@ -55,6 +55,24 @@ proc read_stage {{corners SS}} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# End-of-stage reports
+# Slack, the worst paths and the electrical misses, with hold from the clock
+# tree on.
+proc report_stage {{hold 1}} {
+  set reports $::env(FLOW_OUTPUT)
+  report_design_area
+  report_worst_slack -max
+  report_tns
+  set fields {-group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1}
+  report_checks -path_delay max {*}$fields > $reports.paths.txt
+  if {$hold} {
+    report_worst_slack -min
+    report_tns -min
+    report_checks -path_delay min {*}$fields > $reports.hold.txt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.txt
+}
+
 # Checkpoint, with a DEF for the tools that can't read the database
 proc write_stage {} {
   write_db $::env(FLOW_OUTPUT).odb

@@ -16,13 +16,8 @@ check_placement -verbose
 
 # Reports
 estimate_parasitics -placement
-set reports $::env(FLOW_OUTPUT)
-report_design_area
-report_worst_slack -max
-report_tns
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $reports.paths.txt
-report_checks -path_delay max -group_path_count 100 -sort_by_slack -format end > $reports.ends.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.txt
+report_stage 0
+report_checks -path_delay max -group_path_count 100 -sort_by_slack -format end > $::env(FLOW_OUTPUT).ends.txt
 
 write_stage
 

@@ -36,13 +36,6 @@ check_placement -verbose
 
 # Reports
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[tool_options extract_parasitics]
-report_design_area
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $reports.paths.txt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $reports.hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.txt
+report_stage
 
 write_stage

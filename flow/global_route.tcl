@@ -27,14 +27,8 @@ check_placement -verbose
 
 # Reports
 estimate_parasitics -global_routing
-report_design_area
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+report_stage
 report_clock_latency
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $reports.paths.txt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $reports.hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.txt
 
 write_guides $reports.guide
 write_stage
