@@ -631,14 +631,24 @@ M1 to M7, and M8 and M9 carry power.
 Clock tree
 ----------
 
-``clk`` enters at the southwest corner. A trunk on M7 and M6 with a
-non-default rule runs north from the pin to a spine above the hold row, and
-the spine runs east to the east band. A second branch runs along the south
-edge over the hold row to the east band. The taps of the trunk feed the leaf
-clusters that the tree builder makes. The SRAM clock pins hang on the register
-tree, so the macros see the same insertion delay as the registers around them.
-``pclk`` enters on the north edge beside the APB pins and has its own small
-tree.
+``clk`` enters at the southwest corner, where two root buffers stand. The
+north root drives a backbone up the west edge to a hub on the spine above the
+hold row, and the hub drives the repeaters along the spine and in the band
+north of it. A repeater halfway up the west edge, also on the north root,
+serves the southwest corner. The south root drives a branch along the south
+edge through the hold row's channels to the east band. The repeaters feed the
+taps, and the tree builder makes the leaf clusters below each tap. The SRAM
+clock pins hang on the register tree, so the macros see the same insertion
+delay as the registers around them. ``pclk`` enters on the north edge beside
+the APB pins and has its own small tree.
+
+The trunk routes on M6 and M7 under non-default rules. The backbone nets, the
+roots' and the hub's, drive only repeaters and are 0.16 um wide, the second
+width of those layers' width table, at about a fifth of the minimum width's
+resistance. The nets of the repeaters that feed taps keep the minimum width at
+double spacing. The wide wire has about twice the capacitance per um (0.30
+against 0.16 fF/um extracted), and with a dozen taps on one wide net the slew
+at the far taps reached 80 ps.
 
 =================================  ==========================================
 Target                             Value
@@ -660,18 +670,21 @@ the insertion budget by level as follows.
 ==============  ===================================  ============  ==========
 Level           Wire and cells                       Per stage     Budget
 ==============  ===================================  ============  ==========
-trunk           275 um on M6 and M7, a root buffer   58 ps         170 ps
-                and two repeaters about 92 um apart
+trunk           275 um on M6 and M7, a root buffer,  58 ps         170 ps
+                the hub and a repeater
 leaf levels     80 um on M2 to M5, three levels of   43 ps         130 ps
                 tap, cluster and leaf buffers
 total                                                              300 ps
 ==============  ===================================  ============  ==========
 
 In the slow-corner library a BUFx16f driving 18 fF (92 um of M6 and the next
-buffer's input) takes 42 ps, or 46 ps with the 1.10 derate. The 92 um of wire
-adds about 12 ps at the default M6 resistance of 11.9 ohm/um, and the wider
-wire of the non-default rule only lowers that. Three such stages give 174 ps,
-with a slew under 40 ps at each repeater. The leaf levels use smaller buffers
+buffer's input) takes 42 ps, or 46 ps with the 1.10 derate. Three such stages
+give 174 ps, with a slew under 40 ps at each repeater. This needs wire of
+about the platform's M6 resistance (11.9 ohm/um). The extracted wire at the
+minimum width has about 25 ohm/um, and a trunk built at that width (run R2)
+needed a repeater every 50 to 75 um, five stages to the far taps, and reached
+399 ps. The wide backbone carries the 100 um up the west edge and the 140 um
+along the spine in one stage each. The leaf levels use smaller buffers
 on 12 to 15 fF, at about 40 ps each or 43 ps derated, over short wires. The
 300 ps total leaves 50 ps under the target for the balancing that the tree
 builder adds.

@@ -277,25 +277,26 @@ set members $regrouped
 puts "clock tree: $split_gates clock gates split or rebuilt into $copies copies"
 
 # Trunk
-# Two root buffers stand at the clock pin, one for the leg north to the spine
-# above the hold row and one for the branch along the south edge. Repeaters
-# stand about 50 to 75 um apart along both, since the extracted trunk wire
-# has about 25 ohm/um and a longer leg breaks the slew limit. The south
-# branch runs through the channels of the hold row to the east band, and the
-# spine's west end also feeds the band north of it.
+# Two root buffers stand at the clock pin. The north one drives the hub at the
+# spine's west end above the hold row and a repeater halfway up for the
+# southwest corner. The hub drives the spine's two repeaters, and the first of
+# them the band north of the spine, whose taps are early anyway. The south
+# root drives the branch through the channels of the hold row to the east
+# band, with repeaters 50 to 80 um apart, since minimum-width wire there has
+# about 25 ohm/um.
 lassign [centre [[$block findBTerm clk] getBBox]] pin_x pin_y
 set channels {}
 foreach left [lrange $hold_boxes 0 end-1] right [lrange $hold_boxes 1 end] {
   lappend channels [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
 }
 set hold_east [lindex $hold_boxes end 1]
-set leg 75.0
+set leg 70.0
 set repeater_plan [list \
+  north root_north [expr {$pin_x + 2.0}] $spine_y \
   north_low root_north [expr {$pin_x + 2.0}] [expr {($core_ly + $spine_y) / 2}] \
-  north north_low [expr {$pin_x + 2.0}] $spine_y \
   spine north [expr {$pin_x + $leg}] $spine_y \
-  spine_east spine [expr {$pin_x + 2 * $leg}] $spine_y \
-  upper north [expr {$pin_x + $leg / 2}] [expr {($spine_y + $core_uy) / 2}] \
+  spine_east north [expr {$pin_x + 2.3 * $leg}] $spine_y \
+  upper spine [expr {$pin_x + $leg / 2}] [expr {($spine_y + $core_uy) / 2}] \
   south root_south [lindex $channels 0] [expr {$core_ly + 1.0}] \
   south_east south [lindex $channels end] [expr {$core_ly + 1.0}] \
   east south_east [expr {$hold_east + 10.0}] [expr {[um $hold_top] / 3}]]
@@ -323,14 +324,16 @@ dict for {name net} $repeater_nets {
 
 # Taps
 # Each tap hangs on the nearest repeater that has room, so that no repeater
-# drives more than twice its share of the taps.
-set capacity [expr {int(ceil(2.0 * [llength $centres] / ([dict size $repeaters] - 2)))}]
+# drives more than twice its share of the taps. The roots and the hub form
+# the backbone and feed no taps.
+set backbone {root_north root_south north}
+set capacity [expr {int(ceil(2.0 * [llength $centres] / ([dict size $repeaters] - [llength $backbone])))}]
 set pairs {}
 set k 0
 foreach point $centres {
   lassign $point x y
   dict for {name inst} $repeaters {
-    if {[string match root* $name]} continue
+    if {$name in $backbone} continue
     lassign [centre [$inst getBBox]] rx ry
     lappend pairs [list $k $name [expr {abs($x - $rx) + abs($y - $ry)}]]
   }
@@ -362,19 +365,27 @@ foreach group $members point $centres {
   incr k
 }
 
-# Trunk placement and rule
-# Trunk and tap buffers are legalized once and then fixed, and the trunk
-# nets get double width and spacing on the trunk layers. The router keeps
-# these wires at the least width all the same, since M6 and M7 take only the
-# widths of their width table (0.032 um, then 0.16 um), so the extracted
-# trunk has about 25 ohm/um.
+# Trunk placement and rules
+# Trunk and tap buffers are legalized once and then fixed. The backbone's
+# nets are 0.16 um wide on M6 and M7, the second width of their width table
+# (a width between the table's steps is routed at the minimum), at about a
+# fifth of the minimum width's resistance. The nets that feed taps keep the
+# minimum width at double spacing, since the wide wire has about twice the
+# capacitance, and a dozen taps on one wide net saw 80 ps of slew.
 detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+create_ndr -name clock_trunk_wide -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
+  set rule clock_trunk
+  foreach name $backbone {
+    if {[$net getName] eq "clk_trunk_$name"} {
+      set rule clock_trunk_wide
+    }
+  }
+  assign_ndr -ndr $rule -net [$net getName]
 }
 
 # Leaf trees
@@ -386,9 +397,13 @@ clock_tree_synthesis -clk_nets [concat $tap_nets pclk] -buf_list $clock_buffers 
   {*}[tool_options clock_tree_synthesis]
 
 # Macro clock pins on the register tree
-# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
-# same net as the nearest leaf buffer of the clk tree, so the macro is
-# clocked with the registers around it.
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf buffer
+# of the clk tree, fed from the leaf's own input net, so the macro is clocked
+# with the registers around it. The buffer drives the wire to the pin under
+# the backbone's wide rule. Where the pin lies more than macro_reach from the
+# leaf, the buffer goes beside the leaf's driver and takes that one's input
+# instead, a level earlier, to make up for the longer wire. Fed at the leaf, a
+# digest macro 59 um away was the latest sink of the tree at 361 ps.
 set tree_nets $tap_nets
 set leaf_buffers {}
 for {set i 0} {$i < [llength $tree_nets]} {incr i} {
@@ -401,7 +416,7 @@ for {set i 0} {$i < [llength $tree_nets]} {incr i} {
       lappend tree_nets [[[$inst findITerm Y] getNet] getName]
     } elseif {[string match SDFH* $master]} {
       set driver [[$net getFirstOutput] getInst]
-      if {[string match BUF* [[$driver getMaster] getName]]} {
+      if {[string match BUF* [[$driver getMaster] getName]] && $driver ni $trunk_cells} {
         lappend leaf_buffers $driver
       }
     }
@@ -409,6 +424,7 @@ for {set i 0} {$i < [llength $tree_nets]} {incr i} {
 }
 set leaf_buffers [lsort -unique $leaf_buffers]
 set macro_buffer $tap_buffer
+set macro_reach 30.0
 foreach iterm $macro_pins {
   set inst [$iterm getInst]
   lassign [centre [$iterm getBBox]] x y
@@ -422,14 +438,20 @@ foreach iterm $macro_pins {
       set nearest_distance $distance
     }
   }
-  set side [expr {[$inst getOrient] eq "MY" ? 3.0 : -3.0}]
+  set source $nearest
+  set parent [[[[$nearest findITerm A] getNet] getFirstOutput] getInst]
+  if {$nearest_distance > $macro_reach && [string match BUF* [[$parent getMaster] getName]] && $parent ni $trunk_cells} {
+    set source $parent
+  }
   set name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]_[[$iterm getMTerm] getName]
-  set buffer [place_cell ${name}_buffer $macro_buffer [expr {$x + $side}] $y]
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set buffer [place_cell ${name}_buffer $macro_buffer {*}[centre [$source getBBox]]]
+  [$buffer findITerm A] connect [[$source findITerm A] getNet]
   set net [drive $buffer ${name}_clock]
   $iterm connect $net
-  puts [format "clock tree: %s/%s fed beside %s, %.1f um away" [$inst getName] [[$iterm getMTerm] getName] \
-    [$nearest getName] $nearest_distance]
+  assign_ndr -ndr clock_trunk_wide -net [$net getName]
+  lassign [centre [$source getBBox]] sx sy
+  puts [format "clock tree: %s/%s fed beside %s, %.1f um from the pin" [$inst getName] [[$iterm getMTerm] getName] \
+    [$source getName] [expr {abs($x - $sx) + abs($y - $sy)}]]
 }
 
 # Tap balance

@@ -39,14 +39,10 @@ set digest_macros [lsort -command $by_name $digest_macros]
 set table_macros [lsort -command $by_name $table_macros]
 
 # Outline
-# Cells and macros fill 52% of the core, which is 1.4 times as wide as tall.
-# Sides are whole rows and sites, and the margin keeps the core origin on the
-# 2.16 um grid where rows (0.27 um) and M4 tracks (0.048 um) meet.
-set row_height 0.27
-set site_width 0.054
-set core_area [expr {($logic_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+# The outline is the one frozen with the RTL, so later netlists keep the
+# macro rows, pins and trunk where they were. The margin keeps the core origin
+# on the 2.16 um grid where rows (0.27 um) and M4 tracks (0.048 um) meet.
+lassign $core_outline core_width core_height
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]

@@ -8,7 +8,7 @@ read_stage
 # Each switching port gets a buffer of its own near its pin.
 buffer_ports
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}[tool_options global_placement]
 
 estimate_parasitics -placement
 report_worst_slack -max

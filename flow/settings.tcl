@@ -48,8 +48,11 @@ set dont_use_cells {
 }
 
 # Floorplan
+# The outline was sized at the RTL freeze for cells and macros to fill 52% of
+# a core 1.4 times as wide as tall, with whole rows and sites on each side.
 set core_utilization 0.52
 set core_aspect 1.4
+set core_outline {223.128 159.3}
 set core_margin 2.16
 set macro_channel 9.0
 set macro_halo 2.0
