@@ -378,6 +378,7 @@ foreach inst $trunk_cells {
 }
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 create_ndr -name clock_trunk_wide -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+create_ndr -name clock_macro -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach net $trunk_nets {
   set rule clock_trunk
   foreach name $backbone {
@@ -399,11 +400,12 @@ clock_tree_synthesis -clk_nets [concat $tap_nets pclk] -buf_list $clock_buffers 
 # Macro clock pins on the register tree
 # Each SRAM clock pin gets a buffer of its own beside the nearest leaf buffer
 # of the clk tree, fed from the leaf's own input net, so the macro is clocked
-# with the registers around it. The buffer drives the wire to the pin under
-# the backbone's wide rule. Where the pin lies more than macro_reach from the
-# leaf, the buffer goes beside the leaf's driver and takes that one's input
-# instead, a level earlier, to make up for the longer wire. Fed at the leaf, a
-# digest macro 59 um away was the latest sink of the tree at 361 ps.
+# with the registers around it. The buffer drives the wire to the pin under a
+# rule as wide as the backbone's, named apart since it is no trunk. Where the
+# pin lies more than macro_reach from the leaf, the buffer goes beside the
+# leaf's driver and takes that one's input instead, a level earlier, to make
+# up for the longer wire. Fed at the leaf, a digest macro 59 um away was the
+# latest sink of the tree at 361 ps.
 set tree_nets $tap_nets
 set leaf_buffers {}
 for {set i 0} {$i < [llength $tree_nets]} {incr i} {
@@ -448,7 +450,7 @@ foreach iterm $macro_pins {
   [$buffer findITerm A] connect [[$source findITerm A] getNet]
   set net [drive $buffer ${name}_clock]
   $iterm connect $net
-  assign_ndr -ndr clock_trunk_wide -net [$net getName]
+  assign_ndr -ndr clock_macro -net [$net getName]
   lassign [centre [$source getBBox]] sx sy
   puts [format "clock tree: %s/%s fed beside %s, %.1f um from the pin" [$inst getName] [[$iterm getMTerm] getName] \
     [$source getName] [expr {abs($x - $sx) + abs($y - $sy)}]]
