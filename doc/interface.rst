@@ -62,6 +62,12 @@ low in the next cycle. An acknowledge in any other cycle, or with another tag,
 changes nothing but the ack-error counter. The fields ``rr_tag``,
 ``rr_session``, ``rr_seq`` and ``rr_last`` hold while ``rr_req`` is high.
 
+A tag can be presented again as soon as its request is acknowledged, also
+before the numbers of the earlier request have been resent. This happens when
+a session with no free entry takes over its own open entry (specification,
+section Resend requester). The host should treat each presented request on
+its own and keep resending the earlier range.
+
 Out of reset, ``in_ready`` is high exactly while at most one of the two
 ingress skid entries is in use. A beat goes to the skid buffer when the
 pipeline stalls, when a command or deferred request transaction takes the

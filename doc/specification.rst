@@ -612,6 +612,16 @@ west band. The resend requester, hold allocation, release engine and APB sit
 in the middle north band, above the hold row. Merge, egress and the digest
 unit sit in the east band.
 
+The placer does not keep to this everywhere. With the take-over rule's netlist
+(run R3), each of the three draws that we read put the tracker's window flops,
+6,300 of its 7,500 registers, in the east band, and the merge, egress and
+digest stages above the middle of the hold row. Ingress, hold allocation,
+release and APB stay west, and the requester north of the middle. The layout
+closes timing and routing in this arrangement. OpenROAD's regions would hold
+the units where the plan puts them, but they act as fences, and since only
+registers keep their unit's name, the unnamed logic of a unit would have to
+stand outside its own region.
+
 =================  ==========================================  =====  =====
 Edge               Ports                                       Pins   Layer
 =================  ==========================================  =====  =====
@@ -735,8 +745,8 @@ ports.
 
 Each chain holds the flops of one clock domain, so the few ``pclk`` flops make
 one chain and the ``clk`` flops the other fifteen. At ``RESEND_ENTRIES`` = 8
-the fifteen ``clk`` chains hold 1,187 or 1,188 flops each and the ``pclk``
-chain 698, 18,517 scan flops in all (run P2).
+the fifteen ``clk`` chains hold 1,197 or 1,198 flops each and the ``pclk``
+chain 698, 18,654 scan flops in all (run R3).
 
 SDFH has no reset pin. Every flop therefore takes a synchronous reset, so that
 it can be a scan flop. Only the reset synchronizer flops reset asynchronously,
@@ -781,6 +791,9 @@ first synthesis, 16 entries        57,884 cells, 19,321 registers (run P1)
 ``RESEND_ENTRIES``                 8
 synthesized cells at 8 entries     54,972, 18,529 registers (run P2)
 placed cells at 8 entries          73,758 without the 6,939 tap cells (P2)
+with the take-over rule            56,261 synthesized, 18,666 registers;
+                                   75,168 placed and 87,058 routed, without
+                                   the tap and fill cells (run R3)
 =================================  ==========================================
 
 Eight entries is the accepted setting nearest the planned size, and the
@@ -797,7 +810,8 @@ Known risks
 * The window-advance loop in stage T must close in one cycle under the aging
   derate, with the forwarding mux in it.
 * The insertion delay from the corner clock pin is tight with 60 ps slews
-  and the trunk held to M6 and M7. The estimate leaves 50 ps.
+  and the trunk held to M6 and M7. The estimate leaves 50 ps, and run R3 met
+  the target with 3.5 ps to spare.
 * The two 512-bit buses to and from the hold macros and the in-order bus from
   stage T to the merge cross the core and may crowd the routing around the
   hold row.
