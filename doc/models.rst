@@ -249,6 +249,16 @@ because a message behind the accept reaches M only after the last release
 read. The check that no hold overwrites a message not yet released holds in
 every run.
 
+The block frees the run's slots later than this, as the specification states
+(section Message rules). The bench run ``+test=overload`` shows the
+consequence at the block's size. With the hold buffer full, a session accepts
+a number that releases a held message, and another message that needs a slot
+follows after 0 to 3 idle cycles. Right behind the accept it is dropped for
+lack of a slot, asked for again alone and delivered in order, and one idle
+cycle later it is held. The bench builds the case where a hold would make no
+request, so that the request tells the two outcomes apart. The trace above,
+where the outcomes make requests for different ranges, is not built.
+
 The five cases behind the gap rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

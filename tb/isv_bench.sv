@@ -1537,6 +1537,127 @@ package isv_bench_pkg;
       end
       check_counters("ring reuse");
       check_events("overload", 4);
+
+      test_late_free();
+    endtask
+
+    // Hold slots freed by the accept, models document section "Findings"
+    // The hold buffer is full when one session accepts a number and releases
+    // the run held behind it. A message that needs a hold slot follows 0 to 3
+    // idle cycles later, a resend of the same session or a message of a second
+    // one. The run's slots may not be free yet, so the model takes a hold or a
+    // no-slot drop. A drop must be asked for again alone and, once resent,
+    // delivered in order.
+    task test_late_free();
+      int owner;
+      int other;
+      int first_filler;
+      int last_filler;
+      int mark;
+      int late_mark;
+      int late_session;
+      int repeats;
+      int session_requests;
+      bit [31:0] late_seq;
+      bit [31:0] e;
+      bit [31:0] c;
+      bit [38:0] key;
+      bit dropped;
+      bit held_before;
+      string kind;
+      string outcome;
+      string where;
+      owner = 110;
+      other = 111;
+      first_filler = 64;
+      set_host(1, 3, 0);
+      setup_session(owner, 32'd90000);
+      setup_session(other, 32'd95000);
+      for (int variant = 0; variant < 2; variant++) begin
+        held_before = 0;
+        kind = variant == 0 ? "same" : "other";
+        for (int gap = 0; gap <= 3; gap++) begin
+          where = $sformatf("late free, %s session, gap %0d", kind, gap);
+          e = next_seq[owner];
+          c = next_seq[other];
+
+          // Holds and open requests, then the fill
+          // In the same-session case owner holds e + 1 and e + 4 and has e and
+          // e + 2 to e + 3 requested, and the late message is the resend of
+          // e + 3. Otherwise other holds c + 1 with c requested, and the late
+          // message is c + 2. Either way a hold asks for nothing, and a drop
+          // asks for the late number alone.
+          lose(owner, e);
+          send(owner, e + 1, 0, 2);
+          if (variant == 0) begin
+            lose(owner, e + 2);
+            lose(owner, e + 3);
+            send(owner, e + 4, 0, 2);
+            late_session = owner;
+            late_seq = e + 3;
+          end else begin
+            lose(other, c);
+            send(other, c + 1, 0, 2);
+            late_session = other;
+            late_seq = c + 2;
+          end
+          wait_sent();
+          wait_acknowledged(where);
+          mark = dut_requests.size();
+          fill_hold_buffer(first_filler, last_filler);
+
+          // Accept with its run, and the late message
+          late_mark = dut_requests.size();
+          send(owner, e, 1, 2);
+          send(late_session, late_seq, variant == 0, gap);
+          wait_sent();
+          wait_cycles(100);
+          key = {7'(late_session), late_seq};
+          check(model.late_outcome.exists(key), $sformatf("%s: the model did not leave the outcome open", where));
+          dropped = model.late_outcome.exists(key) && model.late_outcome[key] == OUT_NO_SLOT;
+          if (model.late_outcome.exists(key)) begin
+            outcome = dropped ? "no-slot drop" : "held";
+            check(model.late_offset[key] == gap + 1,
+                  $sformatf("%s: taken %0d cycles after the accept, meant %0d", where, model.late_offset[key],
+                            gap + 1));
+            $display("%s: %s, taken %0d cycles after the accept", where, outcome, model.late_offset[key]);
+          end
+
+          // A slot that a later message could take stays free for it
+          check(!(held_before && dropped), $sformatf("%s: dropped, although an earlier arrival was held", where));
+          held_before = held_before || !dropped;
+          check_status(late_session, where);
+          if (variant == 1) check_status(owner, where);
+
+          // Delivery, with the repeated number resent after its request
+          if (variant == 0) begin
+            send(owner, e + 2, 1, 20);
+            if (dropped) send(owner, e + 3, 1, 20);
+            next_seq[owner] = e + 5;
+          end else begin
+            send(other, c, 1, 20);
+            if (dropped) send(other, c + 2, 1, 20);
+            next_seq[owner] = e + 2;
+            next_seq[other] = c + 3;
+          end
+          wait_sent();
+          drain_fillers(mark, first_filler, last_filler, where);
+          wait_quiet(where);
+          expect_clear();
+
+          repeats = request_count(late_mark, late_session, late_seq, late_seq);
+          session_requests = 0;
+          for (int i = late_mark; i < dut_requests.size(); i++) begin
+            if (dut_requests[i].session == late_session) session_requests++;
+          end
+          check(repeats == int'(dropped) && session_requests == repeats,
+                $sformatf("%s: %0d requests of session %0d, %0d of them for %0d alone, expected %0d", where,
+                          session_requests, late_session, repeats, late_seq, int'(dropped)));
+          check_delivered(owner, next_seq[owner], where);
+          if (variant == 1) check_delivered(other, next_seq[other], where);
+          check_counters(where);
+        end
+      end
     endtask
 
     // Every row of the message rules, at its edges

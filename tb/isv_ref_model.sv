@@ -12,6 +12,12 @@ package isv_ref_pkg;
   // the bench sends nothing of that session for this many cycles
   localparam int SETTLE_CYCLES = 24;
 
+  // The design frees a released run's slots a few cycles after the accept,
+  // so a message that needs a slot within this many cycles of a release may
+  // be held or dropped for lack of a slot. The run takes at most eight cycles
+  // to read out and a freed slot two more to reach the allocator.
+  localparam int LATE_FREE_CYCLES = 16;
+
   // Counter indices
   localparam int CNT_ACCEPTED = 0;
   localparam int CNT_HELD = 1;
@@ -95,6 +101,13 @@ package isv_ref_pkg;
     int generation;
   } request_t;
 
+  // A hold that the design may have made as a no-slot drop
+  typedef struct {
+    bit [6:0] session;
+    bit [31:0] seq;
+    longint serial;
+  } open_hold_t;
+
   typedef struct {
     int code;
     bit [6:0] session;
@@ -136,6 +149,12 @@ package isv_ref_pkg;
     longint noslot_serial[bit [38:0]];
     int held_total;
     longint guard_until;
+
+    // Late freeing of hold slots
+    longint freed_cycle[$];
+    open_hold_t open_holds[$];
+    outcome_e late_outcome[bit [38:0]];
+    longint late_offset[bit [38:0]];
 
     // Requester
     entry_t entry[MAX_ENTRIES];
@@ -185,6 +204,10 @@ package isv_ref_pkg;
       noslot_serial.delete();
       held_total = 0;
       guard_until = 0;
+      freed_cycle.delete();
+      open_holds.delete();
+      late_outcome.delete();
+      late_offset.delete();
       for (int t = 0; t < MAX_ENTRIES; t++) entry[t] = '{ENTRY_FREE, 7'd0, 32'd0, 32'd0, 1'b0, 0, 0, -1};
       pending.delete();
       events.delete();
@@ -415,6 +438,54 @@ package isv_ref_pkg;
       end
     endfunction
 
+    // Slots freed in the last LATE_FREE_CYCLES cycles
+    function int recently_freed();
+      while (freed_cycle.size() > 0 && now - freed_cycle[0] >= LATE_FREE_CYCLES) void'(freed_cycle.pop_front());
+      return freed_cycle.size();
+    endfunction
+
+    function void drop_no_slot(int s, bit [31:0] seq, longint at_serial);
+      bit [31:0] difference;
+      int d;
+      difference = seq - expected[s];
+      d = $signed(difference);
+      counter[CNT_DROP_NO_SLOT]++;
+      requested[s][d] = 0;
+      if (need[s] < d + 1) need[s] = d + 1;
+      noslot_serial[{7'(s), seq}] = at_serial;
+    endfunction
+
+    // An open hold stays a hold once another transaction of its session or
+    // a set-up follows it
+    function void settle_holds(int s);
+      for (int i = open_holds.size() - 1; i >= 0; i--) begin
+        if (open_holds[i].session == s) open_holds.delete(i);
+      end
+    endfunction
+
+    // A request that only a no-slot drop explains turns the session's open
+    // hold into that drop. The hold made no request and left the session not
+    // waiting, and nothing of the session has happened since, so undoing the
+    // hold and running the drop's own request rule gives the drop's state.
+    function bit reopen_as_drop(bit [6:0] session);
+      open_hold_t item;
+      for (int i = 0; i < open_holds.size(); i++) begin
+        if (open_holds[i].session == session) begin
+          item = open_holds[i];
+          open_holds.delete(i);
+          occupancy[session][item.seq[2:0]] = 0;
+          held_total--;
+          counter[CNT_HELD]--;
+          drop_no_slot(session, item.seq, item.serial);
+          late_outcome[{session, item.seq}] = OUT_NO_SLOT;
+          request_rule(session, 1);
+          service_waiting();
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     function void advance(int s, int k);
       bit [8:0] shifted;
       for (int p = 1; p < k; p++) begin
@@ -446,8 +517,11 @@ package isv_ref_pkg;
       int k;
       bit [31:0] difference;
       bit was_waiting;
+      bit undecided;
       s = beat.session;
       serial++;
+      undecided = 0;
+      settle_holds(s);
       if (!enabled[s] || beat.len == 0 || beat.len > 64) begin
         counter[CNT_DROP_INVALID]++;
         last_outcome = OUT_INVALID;
@@ -460,8 +534,8 @@ package isv_ref_pkg;
         counter[CNT_ACCEPTED]++;
         record_pass(beat, 0);
         // The design frees a slot when it reads the message out, a few cycles
-        // after this point, so the bench keeps ingress idle for a while when
-        // a release leaves a nearly full buffer.
+        // after this point, so the generator and the resends wait a while
+        // when a release leaves a nearly full buffer. Directed beats do not.
         if (held_total > HOLD_SLOTS - 16 && position_held(s, 1)) guard_until = now + 16;
         k = 1;
         while (k <= 8 && position_held(s, k)) begin
@@ -470,6 +544,7 @@ package isv_ref_pkg;
           counter[CNT_RELEASED]++;
           record_pass(held[s][seq[2:0]], 1);
           held_total--;
+          freed_cycle.push_back(now);
           k++;
         end
         advance(s, k);
@@ -480,17 +555,23 @@ package isv_ref_pkg;
           counter[CNT_DROP_EARLY_DUP]++;
           last_outcome = OUT_EARLY_DUP;
         end else if (held_total >= HOLD_SLOTS) begin
-          counter[CNT_DROP_NO_SLOT]++;
-          requested[s][d] = 0;
-          if (need[s] < d + 1) need[s] = d + 1;
-          noslot_serial[{beat.session, beat.seq}] = serial;
+          drop_no_slot(s, beat.seq, serial);
           last_outcome = OUT_NO_SLOT;
         end else begin
+          undecided = HOLD_SLOTS - held_total <= recently_freed();
           counter[CNT_HELD]++;
           occupancy[s][beat.seq[2:0]] = 1;
           held[s][beat.seq[2:0]] = beat;
           held_total++;
           last_outcome = OUT_HELD;
+
+          // We leave the outcome open only where the hold asks for nothing,
+          // so that a drop can later take its place
+          if (undecided && !was_waiting && !request_due(s)) begin
+            open_holds.push_back('{beat.session, beat.seq, serial});
+            late_outcome[{beat.session, beat.seq}] = OUT_HELD;
+            late_offset[{beat.session, beat.seq}] = now - freed_cycle[$];
+          end
         end
       end else if (d >= 9 && d < 32768) begin
         counter[CNT_DROP_BEYOND]++;
@@ -523,8 +604,12 @@ package isv_ref_pkg;
     endfunction
 
     function void setup(int s, bit [31:0] seq, bit enable);
+      settle_holds(s);
       for (int slot = 0; slot < 8; slot++) begin
-        if (occupancy[s][slot]) held_total--;
+        if (occupancy[s][slot]) begin
+          held_total--;
+          freed_cycle.push_back(now);
+        end
       end
       clear_window(s);
       enabled[s] = enable;
@@ -543,26 +628,29 @@ package isv_ref_pkg;
       service_waiting();
     endfunction
 
+    function int find_pending(bit [6:0] session, bit [31:0] first, bit [31:0] last);
+      bit all_floating;
+      all_floating = 1;
+      for (int i = 0; i < pending.size(); i++) begin
+        if (pending[i].session == session && pending[i].first == first && pending[i].last == last
+            && (i == 0 || all_floating || pending[i].floating))
+          return i;
+        if (!pending[i].floating) all_floating = 0;
+      end
+      return -1;
+    endfunction
+
     // Scoreboard: a request presented at the port. Requests of deferred
     // transactions float, because the design makes them a few cycles after the
     // model does and requests of other sessions may come out first.
     function void request_presented(int tag, bit [6:0] session, bit [31:0] first, bit [31:0] last);
       int index;
-      bit all_floating;
       request_t item;
       int predicted;
       bit restored_free;
       restored_free = 0;
-      index = -1;
-      all_floating = 1;
-      for (int i = 0; i < pending.size(); i++) begin
-        if (index < 0) begin
-          if (pending[i].session == session && pending[i].first == first && pending[i].last == last
-              && (i == 0 || all_floating || pending[i].floating))
-            index = i;
-          if (!pending[i].floating) all_floating = 0;
-        end
-      end
+      index = find_pending(session, first, last);
+      if (index < 0 && reopen_as_drop(session)) index = find_pending(session, first, last);
       if (index < 0) begin
         if (pending.size() > 0)
           fail($sformatf("unexpected request tag %0d session %0d %0d to %0d, next expected session %0d %0d to %0d", tag,

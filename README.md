@@ -69,7 +69,9 @@ open or weak, and none of them is hidden by a waiver:
   mutant 97 survives, and mutant 4 changes nothing at the ports.
 - The RTL frees a run's hold slots two cycles after the accept, where the
   pipeline model frees them in stage T. The specification states the RTL's
-  behaviour.
+  behaviour, and the bench run `+test=overload` shows the no-slot drop right
+  behind such an accept and its repeated request. The models document's own
+  trace of it is not built as a bench test.
 - The Murphi models were written alongside the RTL, not before it.
 
 Closed: the specification, interface and review table; the RTL, with the
