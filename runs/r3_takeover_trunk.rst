@@ -132,6 +132,13 @@ Report lines of R3::
   N/A   record       16 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS isv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A second full run, ``signoff run signoff/isv.toml`` on commit 2b8a7da (the
+same layout, with the overload run's new bench case), compared the figures
+with the file that the first one wrote and ended::
+
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS isv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The setup slack is 26 ps above R2's, and the worst VSS drop
 moved to a tap buffer of the clock tree in the northeast (10.1 mV). Two of the
 sign-off command's notes bear on what was checked: the RTL comparison rests

@@ -25,6 +25,7 @@ Runs and their records are in [runs/runs.rst](runs/runs.rst).
 |---|---|---|---|---|
 | Message rate | at least 1000 per 1000 cycles | 1000 | R3, bench `+test=workload +seed=1` | met |
 | In-order latency | at most 9 cycles | 4 | R3, bench `+test=workload +seed=1` | met |
+| Placed slack, SS, ideal clocks | at least -62 ps (5% of the period) | -20.7 ps | R3, `make place` | met |
 | Setup slack, SS, late cells 1.10 | not negative | +51.8 ps (func), +1009.6 ps (shift) | R3 | met |
 | Hold slack, FF, capture clock 1.08 late | not negative | +7.6 ps | R3 | met |
 | Static IR drop | at most 2.5% per rail | 1.37% VDD, 1.44% VSS | R3 | met |
@@ -49,9 +50,11 @@ macros.
 
 ## What is closed and what is open
 
-The sign-off command gives SIGNOFF PASS on the layout of run R3 (28 checks
-passed, 6 not applicable), and the project's own target checks, scan shift and
-reset check pass on it, so nothing stands in a pending list. These points are
+The design is signed off. The sign-off command gives SIGNOFF PASS on the
+layout of run R3 (29 checks passed, 5 not applicable, with the figures
+compared against runs/signoff.csv, on commit 2b8a7da), and the project's own
+target checks, scan shift and reset check pass on it, so nothing stands in a
+pending list. These points are
 open or weak, and none of them is hidden by a waiver:
 
 - The placer keeps only part of the floorplan's plan. Every draw that we read
