@@ -54,8 +54,8 @@ The design is signed off. The sign-off command gives SIGNOFF PASS on the
 layout of run R3 (29 checks passed, 5 not applicable, with the figures
 compared against runs/signoff.csv, on commit 2b8a7da), and the project's own
 target checks, scan shift and reset check pass on it, so nothing stands in a
-pending list. These points are
-open or weak, and none of them is hidden by a waiver:
+pending list. These points are open or weak, and none of them is hidden by a
+waiver:
 
 - The placer keeps only part of the floorplan's plan. Every draw that we read
   of the present netlist puts the tracker's window flops in the east band, and
