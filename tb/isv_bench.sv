@@ -2307,7 +2307,8 @@ package isv_bench_pkg;
     // Entry findings of the models document
     int fill_top[SESSIONS];
 
-    task wait_listed_requests(int mark, expected_request_t list[$], int timeout, output bit seen_all);
+    // A session whose listed request never comes is reported as stopped.
+    task wait_listed_requests(int mark, expected_request_t list[$], int timeout, string where, output bit seen_all);
       int waited;
       waited = 0;
       forever begin
@@ -2319,6 +2320,17 @@ package isv_bench_pkg;
         @(posedge vif.clk);
         waited++;
       end
+      if (!seen_all) report_stopped(mark, list, where);
+    endtask
+
+    // Every entry open, each on its own session, and the hold buffer full
+    task fill_behind_open_entries(int mark, string where, output int last);
+      wait_sent();
+      wait_acknowledged($sformatf("%s, first requests", where));
+      check(model.entries_in_state(ENTRY_OPEN) == entries,
+            $sformatf("%s: %0d entries open, expected all %0d", where, model.entries_in_state(ENTRY_OPEN), entries));
+      fill_hold_buffer(entries, last);
+      expect_check($sformatf("%s, buffer full", where), mark);
     endtask
 
     // Every predicted request presented and acknowledged
@@ -2423,12 +2435,7 @@ package isv_bench_pkg;
         send(s, base[s] + 2, 0, 2);
         expect_add(s, base[s], base[s] + 1);
       end
-      wait_sent();
-      wait_acknowledged("M1 no-slot, first requests");
-      check(model.entries_in_state(ENTRY_OPEN) == entries,
-            $sformatf("M1 no-slot: %0d entries open, expected all %0d", model.entries_in_state(ENTRY_OPEN), entries));
-      fill_hold_buffer(entries, last_filler);
-      expect_check("M1 no-slot, buffer full", mark);
+      fill_behind_open_entries(mark, "M1 no-slot", last_filler);
 
       repeats.delete();
       repeat_mark = dut_requests.size();
@@ -2438,11 +2445,8 @@ package isv_bench_pkg;
       end
       for (int s = 0; s < entries; s++) send(s, base[s], 1, 0);
       wait_sent();
-      wait_listed_requests(repeat_mark, repeats, 2000, seen_all);
-      if (!seen_all) begin
-        report_stopped(repeat_mark, repeats, "M1 no-slot");
-        return;
-      end
+      wait_listed_requests(repeat_mark, repeats, 2000, "M1 no-slot", seen_all);
+      if (!seen_all) return;
       foreach (repeats[i]) expected_list.push_back(repeats[i]);
       for (int s = 0; s < entries; s++) send(s, base[s] + 1, 1, 20);
       drain_fillers(mark, entries, last_filler, "M1 no-slot, fillers");
@@ -2476,12 +2480,7 @@ package isv_bench_pkg;
       send(pair, base[pair] + 3, 0, 2);
       expect_add(pair, base[pair], base[pair]);
       expect_add(pair, base[pair] + 2, base[pair] + 2);
-      wait_sent();
-      wait_acknowledged("M1 redo, first requests");
-      check(model.entries_in_state(ENTRY_OPEN) == entries,
-            $sformatf("M1 redo: %0d entries open, expected all %0d", model.entries_in_state(ENTRY_OPEN), entries));
-      fill_hold_buffer(entries, last_filler);
-      expect_check("M1 redo, buffer full", mark);
+      fill_behind_open_entries(mark, "M1 redo", last_filler);
 
       repeats.delete();
       repeat_mark = dut_requests.size();
@@ -2495,11 +2494,8 @@ package isv_bench_pkg;
         repeats.push_back('{s, base[s] + 1, base[s] + 9});
       end
       wait_sent();
-      wait_listed_requests(repeat_mark, repeats, 2000, seen_all);
-      if (!seen_all) begin
-        report_stopped(repeat_mark, repeats, "M1 redo");
-        return;
-      end
+      wait_listed_requests(repeat_mark, repeats, 2000, "M1 redo", seen_all);
+      if (!seen_all) return;
       foreach (repeats[i]) expected_list.push_back(repeats[i]);
       send(pair, base[pair], 1, 20);
       send(pair, base[pair] + 2, 1, 20);
@@ -2554,11 +2550,8 @@ package isv_bench_pkg;
         repeats.push_back('{s, base[s], base[s]});
       end
       wait_sent();
-      wait_listed_requests(repeat_mark, repeats, 2000, seen_all);
-      if (!seen_all) begin
-        report_stopped(repeat_mark, repeats, "M2");
-        return;
-      end
+      wait_listed_requests(repeat_mark, repeats, 2000, "M2", seen_all);
+      if (!seen_all) return;
       for (int i = 0; i < entries; i++) begin
         check(dut_requests[repeat_mark + i].tag == i,
               $sformatf("M2: request %0d after the late acknowledges has tag %0d, expected %0d", i,
