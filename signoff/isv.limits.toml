@@ -98,3 +98,9 @@ min = 1000
 [[goal]]
 figure = "bench_inorder_latency_cycles"
 max = 9
+
+# Outline frozen with the RTL: core 223.13 x 159.30 um (1.4:1, 52% starting
+# utilization), die 227.45 x 163.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 37300
