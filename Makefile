@@ -136,7 +136,7 @@ $(FINAL_SPEF): $(FINAL_DIR)/$(TOP).odb flow/extract.tcl
 # Targets that sign-off does not measure
 # Clock insertion, skew and slew at each corner and mode, the trunk's layers,
 # the share of SLVT cells, and the outline and utilization at the floorplan.
-CORNERS := SS FF
+CORNERS := SS TT FF
 MODES := func shift
 .PHONY: check-targets check-targets-negative signoff
 check-targets: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) $(FINAL_DEF) $(FLOORPLAN_DIR)/$(TOP).odb

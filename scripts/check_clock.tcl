@@ -13,7 +13,7 @@ set slew_limit 60.0
 # the constraints pick that corner's derates, and the mode's own constraints
 # hold the test controls.
 set ::env(SIGNOFF_CORNER) $corner
-set ::env(SIGNOFF_ROLE) [expr {$corner eq "FF" ? "fast" : "slow"}]
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 set ::env(SIGNOFF_MODE) $mode
 read_kit $corner
 read_db $::env(FLOW_INPUT)
