@@ -147,6 +147,19 @@ later, with how the specification avoids it and the run that covers it.
      - The requested mask. A no-slot drop clears only its own bit, so only
        that number is asked for again (section Gap tracking, example 4).
      - bench run ``+test=gaps`` (example 4)
+   * - S6
+     - The requirements keep the window in the tracker RAM beside the expected
+       number. Its 64-bit word holds the expected number and the stash, and
+       the 52 bits that rows S1 to S5 need do not fit beside them. In a RAM of
+       its own the window would reach stage T 154 ps later than from its stage
+       register, and the window-advance loop, with 55.6 ps of slack in run R3,
+       would miss by about 140 ps.
+     - medium
+     - The window stays in flops, a departure from the requirements
+       (specification, section Memories and state, Window in flops). It costs
+       12,329 cells and 2,812 um2, 29% of the synthesized cell area.
+     - run R3: setup at SS passes with the loop in one cycle; the cell and
+       area count of the synthesized and routed netlists in that section
    * - M1
      - Found by the message model. Every requester entry is open and covers a
        number that a no-slot drop or redo must ask for again. An entry frees

@@ -430,6 +430,105 @@ E - 16 leaves the window in the same step.
 A set-up clears the session's stash and its eight ring words, so a check
 behind the first number never matches an old digest.
 
+Window in flops
+~~~~~~~~~~~~~~~
+
+The requirements (item 2) keep each session's expected number and its early
+window in the tracker RAM. We keep the window in flops instead, and the
+tracker RAM holds the expected number and the digest stash. This departs from
+the requirements, and the design review table lists it as row S6.
+
+The RAM's 64-bit word has no room for the window. The expected number and the
+stash take 32 bits each, and the gap tracking needs 52 bits more.
+
+=================  ====  =====================================================
+Field              Bits  Needed for
+=================  ====  =====================================================
+expected number    32    the sequence check, in tracker RAM bits [31:0]
+digest stash       32    the even digest waiting for its pair, in tracker RAM
+                         bits [63:32]
+enable             1     session set-up, kept in ingress
+occupancy          8     held positions 1 to 8
+requested          9     asking again for exactly the dropped numbers (row S5)
+need               16    gaps beyond the window (row S3)
+covered            16    one request for a gap beyond the window (row S4)
+redo               1     a resend dropped beyond the window again (row S1)
+waiting            1     a request that found no free tag (row S3)
+=================  ====  =====================================================
+
+Need and covered count up to 32768, because a beyond drop is tracked up to
+d = 32767.
+
+We measured the cost of the flops on the synthesized netlist of run R3
+(56,251 cells, 9,678 um2) with the slow-corner Liberty areas, and on its
+routed layout (87,058 cells, 13,935 um2, without taps and fill). Each part
+is counted as follows:
+
+* Window registers are the 52 fields of the 128 sessions.
+* Clock gates are those that clock window registers only.
+* Write logic is every cell whose outputs reach only the data pins of window
+  registers or the enables of their clock gates.
+* The read mux is every cell behind the window registers whose inputs trace
+  back only to window registers, the session number in stage I and the valid
+  and session of the pending window write, and the session decode is every
+  other cell that drives only such cells.
+
+======================  =======  ==========  =======  ==========
+Part                    Cells    Area (um2)  Cells    Area (um2)
+                        synth.   synth.      routed   routed
+======================  =======  ==========  =======  ==========
+window registers        6,656    1,941       6,656    2,426
+clock gates             1,152    302         1,422    373
+write logic             1,023    86          2,138    196
+read mux                3,151    449         3,601    482
+session decode          347      34          896      94
+total                   12,329   2,812       14,713   3,571
+share of the block      21.9%    29.1%       16.9%    25.6%
+======================  =======  ==========  =======  ==========
+
+Three things are left out of the count: the write-back register (59 flops),
+the merge of T's result and the pending write into the read, which any store
+of the window needs, and the search over the waiting bits for deferred
+requests (about 380 cells). In the routed layout the window registers are
+SDFH scan flops, and repair has added buffers on the write data and the read
+selects.
+
+We weighed three other places for the window.
+
+In the tracker RAM, the expected number and the window need 84 bits. With
+the stash moved to flops (128 x 32 = 4,096 flops and a 32-bit read mux,
+roughly 32/52 of the cost above), 32 bits are left beside the expected
+number. After the 20 bits of the other fields, need and covered would share
+12 bits, so a gap beyond the window could span at most 63 numbers, where rows
+S3 and S4 need 32767. The tracker RAM also has one write port, which the write-back in
+D4 uses for every transaction. The window is written one cycle after T, so at
+one message a cycle both writes fall in the same cycle. Writing the window in
+D4 too would need the expected number's forwarding (a one-hot mux over T, M
+and D1 to D4) for 52 more bits, with their copies carried down the pipeline.
+
+In a second ``fakeregfile_128x64``, the 52 bits would take 281 um2
+(8.36 x 33.6 um), a tenth of the area above, and the RAM's two ports serve one
+message a cycle. This fails on timing. The window-advance loop starts in T
+from the stage register that the read mux loads in I, and that register's QN
+comes 86 ps after the clock at the slow corner, derated. The RAM's read data
+comes 218 ps after the clock, or 240 ps with the macro derate, and the merge
+with T's result and the pending write would then follow the read inside T.
+On the routed layout of run R3 the worst path around the loop has 55.6 ps of
+slack (extracted parasitics, slow corner, functional mode). With a RAM it
+would miss by about 140 ps (154 ps of later launch and about 40 ps for the
+merge), and back-to-back messages of one session would have to stall.
+
+The kit has no other memory of this depth that we can use.
+``fakeram7_128x64`` has a single port, so it cannot take the read of stage I
+and the pending write in one cycle, and the kit ships only an empty stub as
+its model. ``fakeregfile_64x64`` would need two macros and
+``fakeregfile_32x46`` eight, with a mux behind them in the same loop.
+
+The waiting bit stays in flops in every case, since the search for deferred
+requests looks at every session's waiting bit each cycle. We therefore keep
+the window in flops and pay about 2,800 um2, 29% of the synthesized cell
+area, for a window-advance loop that closes in one cycle.
+
 CRC-32C
 ~~~~~~~
 
@@ -574,32 +673,42 @@ acknowledge reads low.
 Floorplan
 ---------
 
-The core is sized from the planned cell count at 52% starting utilization of
-cells and macros, with an outline of 1.4:1, wider than tall.
+The outline was frozen with the RTL. It is sized from the synthesized area at
+the freeze, so that cells and macros fill 52% of a core 1.4 times as wide as
+tall. Each side is a whole number of sites (0.054 um) and rows (0.27 um), and
+a margin of 2.16 um on each side keeps the core origin on the grid where rows
+and M4 tracks meet.
 
 =======================================  ======================================
 Item                                     Value
 =======================================  ======================================
-standard cells                           50,000 x 0.14 um2 = 7,000 um2
+standard cells at the freeze             54,972 cells, 9,499 um2 (run P2)
 macros                                   8,989 um2
-core area at 52%                         15,989 / 0.52 = 30,750 um2
-core at 1.4:1                            207 x 148 um
-macros in the core                       29%
-cells in the area left by macros         32%
+core area at 52%                         18,488 / 0.52 = 35,554 um2
+core at 1.4:1                            223.10 x 159.34 um
+core in whole sites and rows             223.128 x 159.3 um (4,132 sites,
+                                         590 rows), 35,544 um2
+starting utilization                     52.0%
+die                                      227.448 x 163.62 um, 37,215 um2
+macros in the core                       25%
+cells in the area left by macros         36%
 =======================================  ======================================
 
-The outline is fixed from the synthesized area at RTL freeze.
+The die area stays below its goal of 37,300 um2. The plan had estimated
+50,000 cells of 0.14 um2, or 7,000 um2, and a core of 207 x 148 um. Later
+netlists keep the frozen outline. With the cells of run R3 (9,678 um2), cells
+and macros fill 52.5% of the core at the floorplan.
 
 The macros stand in two rows and a pair, placed for the data flow:
 
 * The four hold macros stand in one row along the south edge, centred, at
-  x about 55 to 146 um, with 8 to 10 um channels between them. Their pins
+  x about 66 to 161 um, with 8 to 10 um channels between them. Their pins
   (left edge, M4) face west towards stage T. The read bus crosses over them on
-  M5 to M7 to the merge stage east of the row. The row is 84 um tall, 57% of
+  M5 to M7 to the merge stage east of the row. The row is 84 um tall, 53% of
   the core height.
 * The four digest macros stand in one row along the north edge in the east
   half, pins facing west, beside the digest stages. The row is 42 um tall, so
-  22 um of core stay between the two rows where they overlap.
+  33 um of core stay between the two rows where they overlap.
 * The tracker and slot-pointer RAMs stand west of the middle beside stage T,
   mirrored so that their pins face east to it.
 
@@ -634,8 +743,8 @@ south              ``scan_en``, ``test_mode``, ``scan_in``,    34     M5
 southwest corner   ``clk``, ``rst_n``                          2
 =================  ==========================================  =====  =====
 
-The west edge has 3,083 M4 tracks at the 48 nm pitch, so the ingress pins
-take about one track in five, and the east edge is the same. Signals route on
+The west edge has 3,318 M4 tracks at the 48 nm pitch, so the ingress pins
+take about one track in six, and the east edge is the same. Signals route on
 M1 to M7, and M8 and M9 carry power.
 
 Clock tree

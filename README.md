@@ -76,6 +76,12 @@ waiver:
   behind such an accept and its repeated request. The models document's own
   trace of it is not built as a bench test.
 - The Murphi models were written alongside the RTL, not before it.
+- The gap-tracking window is kept in flops, not in the tracker RAM as the
+  requirements place it. Its 52 bits a session do not fit beside the expected
+  number and the digest stash, and a RAM of its own would put its read into
+  the window-advance loop. The flops and their logic take 12,329 cells and
+  2,812 um2, 29% of the synthesized cell area (specification, section Memories
+  and state, Window in flops; review row S6).
 
 Closed: the specification, interface and review table; the RTL, with the
 requester's take-over rule; the reference model and the self-checking bench
