@@ -54,6 +54,52 @@ equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
+# Equivalence of the final netlist with the RTL
+# The same two steps, the second against the routed netlist, which adds the
+# clock tree, hold and repair buffers, and copies of the clock gates that the
+# tree builder made. Each copy stands for the enable of its own flops, so the
+# job needs no more than the placed one. Taps and fillers are already left out
+# of the final netlist. The bad input has one XOR before a CRC register turned
+# into an XNOR, which the register-by-register step must report.
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+$(FINAL_NETLIST): $(FINAL_DIR)/$(TOP).odb
+EQUIVALENCE_FINAL_DIR = $(realpath $(BUILD))/flow/eqcheck_final
+EQUIVALENCE_NEGATIVE_DIR = $(EQUIVALENCE_FINAL_DIR)/negative
+EQUIVALENCE_POINTS = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+  points = report["comparison"]; print("  ", points["compare_points_compared"], "of", \
+  points["compare_points_comparable"], "compare points,", round(report["resources"]["wall_s"]), "s")'
+
+.PHONY: equivalence-final equivalence-final-negative
+equivalence-final: $(FINAL_NETLIST) $(SYNTH_NETLIST)
+	@mkdir -p $(EQUIVALENCE_FINAL_DIR) && cd $(EQUIVALENCE_FINAL_DIR) && rm -rf in ref.log rtl.* final.* && mkdir in
+	@$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(LIBERTY_SLOW)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_FINAL_DIR)/in/ref.findings -o $(EQUIVALENCE_FINAL_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIVALENCE_FINAL_DIR)/ref.log 2>&1 || { tail -20 $(EQUIVALENCE_FINAL_DIR)/ref.log; exit 1; }
+	@python3 scripts/netlist_for_check.py $(TOP) scan_out $(SYNTH_NETLIST) $(EQUIVALENCE_FINAL_DIR)/in/synth.v
+	@python3 scripts/netlist_for_check.py $(TOP) scan_out $(FINAL_NETLIST) $(EQUIVALENCE_FINAL_DIR)/in/final.v
+	@cp -r $(SYNTH_DIR)/hints $(EQUIVALENCE_FINAL_DIR)/in/hints
+	@$(EQUIVALENCE_JOB) tools/eqcheck_rtl.yaml > $(EQUIVALENCE_FINAL_DIR)/rtl.yaml
+	@$(EQUIVALENCE_JOB) tools/eqcheck_final.yaml > $(EQUIVALENCE_FINAL_DIR)/final.yaml
+	@cd $(EQUIVALENCE_FINAL_DIR) && for job in rtl final; do \
+	  $(EQUIVALENCE) --config $$job.yaml > $$job.out 2>&1; status=$$?; \
+	  echo "$$job: $$(grep -h 'Verdict' $$job.out | sed 's/.*Verdict: //' | cut -c1-100)"; \
+	  [ $$status -eq 0 ] || exit 1; \
+	  $(EQUIVALENCE_POINTS) $$job.json || exit 1; \
+	done
+
+equivalence-final-negative: $(FINAL_NETLIST) $(SYNTH_NETLIST)
+	@rm -rf $(EQUIVALENCE_NEGATIVE_DIR) && mkdir -p $(EQUIVALENCE_NEGATIVE_DIR)/in
+	@python3 tests/cases/invert_crc_gate.py $(FINAL_NETLIST) $(EQUIVALENCE_NEGATIVE_DIR)/damaged.v \
+	  --register 'u_digest.u_crc.crc[5]'
+	@python3 scripts/netlist_for_check.py $(TOP) scan_out $(SYNTH_NETLIST) $(EQUIVALENCE_NEGATIVE_DIR)/in/synth.v
+	@python3 scripts/netlist_for_check.py $(TOP) scan_out $(EQUIVALENCE_NEGATIVE_DIR)/damaged.v \
+	  $(EQUIVALENCE_NEGATIVE_DIR)/in/final.v
+	@$(EQUIVALENCE_JOB) tools/eqcheck_final.yaml > $(EQUIVALENCE_NEGATIVE_DIR)/final.yaml
+	@cd $(EQUIVALENCE_NEGATIVE_DIR) && $(EQUIVALENCE) --config final.yaml > final.out 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q 'Found difference for PO: u_digest\.u_crc\.crc\[5\]' final.out; then \
+	    echo "bad input caught: $$(grep -h 'Found difference' final.out | sed 's/.*\] //')"; \
+	  else echo "bad input not caught: exit $$status, $$(grep -h 'Verdict' final.out | sed 's/.*Verdict: //' | cut -c1-100)"; exit 1; fi
+
 # Floorplan checks: $(1) stage, $(2) checkpoint, $(3) constraints
 define run_check
 	CHECK_STAGE=$(1) FLOW_INPUT=$(2) FLOW_SDC=$(3) $(LAYOUT) -exit scripts/check_floorplan.tcl \
