@@ -170,6 +170,51 @@ check-targets-negative: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) $(FINAL_DEF) $(FLO
 	$(call run_layout,tests/cases/short_core.tcl,$(FLOORPLAN_DIR)/$(TOP).odb,$(CHECK_DIR)/short_core)
 	$(call expect_failure,floorplan,$(CHECK_DIR)/short_core.odb,$(FUNC_SDC),the core is)
 
+# Tables for the run records
+# The worst setup paths at SS and hold paths at FF in the functional mode, and
+# the congestion by layer after global routing, from the layout at hand, which
+# these targets do not rebuild. DB, SPEF and OUT name another layout. Without
+# SPEF the wires are estimated from placement, or from a new global route with
+# ESTIMATE=global_routing, and the clocks stay ideal until the tree is built.
+DB := $(FINAL_DIR)/$(TOP).odb
+SPEF := $(FINAL_SPEF)
+OUT = $(patsubst %/,%,$(dir $(DB)))
+ESTIMATE := placement
+PATH_COUNT := 10
+ROUTE_LOG := $(GROUTE_DIR)/$(TOP).log
+.PHONY: path-tables congestion-table record-tables-negative
+
+# Paths at $(1) corner for $(2) setup or hold
+define path_table
+	CHECK_CORNER=$(1) CHECK_MODE=func CHECK_SPEF=$(SPEF) PATH_CHECK=$(2) PATH_COUNT=$(PATH_COUNT) PATH_ESTIMATE=$(ESTIMATE) \
+	  $(call run_layout,scripts/path_table.tcl,$(DB),$(OUT)/paths_$(1)_$(2))
+	@cat $(OUT)/paths_$(1)_$(2).txt
+endef
+
+path-tables:
+	@mkdir -p $(OUT)
+	$(call path_table,SS,setup)
+	$(call path_table,FF,hold)
+
+congestion-table:
+	@python3 scripts/congestion_table.py $(ROUTE_LOG)
+
+# Each bad input must fail with its own message.
+record-tables-negative:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; (CHECK_CORNER=SS CHECK_MODE=func PATH_CHECK=setup \
+	  $(call run_layout,scripts/path_table.tcl,$(CHECK_DIR)/missing.odb,$(CHECK_DIR)/missing_paths)) > /dev/null || status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL: cannot read .*missing.odb" $(CHECK_DIR)/missing_paths.log; then \
+	  echo "bad input caught: no database"; else echo "bad input not caught: no database"; exit 1; fi
+	sed -e '/Final congestion report/,$$d' $(ROUTE_LOG) > $(CHECK_DIR)/no_congestion.log
+	@python3 scripts/congestion_table.py $(CHECK_DIR)/no_congestion.log > $(CHECK_DIR)/last.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL: no congestion table" $(CHECK_DIR)/last.log; then \
+	  echo "bad input caught: no congestion table"; else echo "bad input not caught: no congestion table"; exit 1; fi
+	sed -e '/Final congestion report/,/^Total/s/^\(M4 *[0-9]*\)/\1.5/' $(ROUTE_LOG) > $(CHECK_DIR)/odd_congestion.log
+	@python3 scripts/congestion_table.py $(CHECK_DIR)/odd_congestion.log > $(CHECK_DIR)/last.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL: line .* can't be read" $(CHECK_DIR)/last.log; then \
+	  echo "bad input caught: unreadable congestion row"; else echo "bad input not caught: unreadable congestion row"; exit 1; fi
+
 # Sign-off
 # The project's own checks and the full sign-off run, from a clean checkout
 # to GDS. Both always run, and either failing fails the target.
