@@ -260,3 +260,142 @@ ci-signoff:
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Hand-off views
+# The chip gets the GDS, a LEF abstract, the netlist, the parasitics, a timing
+# model at each corner, plain SDC for each mode and the derates of each corner,
+# all from the final layout. VIEWS_DIR names another folder for them, and
+# views-commit copies the LEF and the models into views/.
+VIEWS_DIR := $(BUILD)/views
+VIEW_WORK = $(VIEWS_DIR)/work
+VIEW_CORNERS := SS TT FF
+VIEW_ROLES := SS:slow TT:typical FF:fast
+VIEW_MODES := func shift
+VIEW_LEF = $(VIEWS_DIR)/$(TOP).lef
+VIEW_LIBS = $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+VIEW_SDCS = $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc)
+VIEW_DERATES = $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_derate_%.tcl)
+VIEW_FILES = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEW_LEF) $(VIEW_LIBS) \
+  $(VIEW_SDCS) $(VIEW_DERATES)
+.PHONY: views views-commit check-views check-views-negative
+views: $(VIEW_FILES)
+
+views-commit: $(VIEW_LEF) $(VIEW_LIBS)
+	@mkdir -p views
+	cp $^ views/
+
+# GDS, netlist and parasitics as signed off
+# The netlist holds every cell with a function, the scan chains and the clock
+# tree included. It leaves out the taps and fillers, and would keep decap
+# cells, which the flow does not place. ASAP7 has one set of extraction rules,
+# which sign-off uses at every corner, so one SPEF serves SS, TT and FF.
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).odb
+	@mkdir -p $(dir $@)
+	cp $(FINAL_DIR)/$(TOP).v $@
+$(VIEWS_DIR)/$(TOP).spef: $(FINAL_SPEF)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# LEF abstract
+# Pins as placed and supply pins on the M9 straps. The obstructions cover
+# the signal layers over the whole die and M8 over the mesh.
+VIEW_BLOCKED := M1 M2 M3 M4 M5 M6 M7
+VIEW_MESH := M8
+$(VIEW_LEF): $(FINAL_DIR)/$(TOP).odb $(FINAL_DEF) flow/abstract.tcl scripts/abstract_lef.py scripts/view_formats.py \
+  $(LAYOUT_COMMON)
+	@mkdir -p $(VIEW_WORK)
+	$(call run_layout,flow/abstract.tcl,$(FINAL_DIR)/$(TOP).odb,$(VIEW_WORK)/$(TOP))
+	python3 scripts/abstract_lef.py $(VIEW_WORK)/$(TOP).raw.lef $(FINAL_DEF) $@ --blocked $(VIEW_BLOCKED) --mesh $(VIEW_MESH)
+
+# Timing models
+# One layout session a corner, in the functional mode, with the parasitics
+# of the final layout.
+$(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) flow/timing_model.tcl \
+  scripts/liberty_view.py $(LAYOUT_COMMON)
+	@mkdir -p $(VIEW_WORK)
+	VIEW_CORNER=$* VIEW_SPEF=$(FINAL_SPEF) $(call run_layout,flow/timing_model.tcl,$(FINAL_DIR)/$(TOP).odb,$(VIEW_WORK)/$(TOP)_$*)
+	python3 scripts/liberty_view.py $(VIEW_WORK)/$(TOP)_$*.raw.lib $(VIEW_WORK)/$(TOP)_$*.arrivals $* $@
+
+# Plain SDC and derates
+# Port delays become numbers from the clock arrival at each mode's reference
+# registers, for setup at the slow corner and for hold at the fast one.
+VIEW_SETUP_CORNER := SS
+VIEW_HOLD_CORNER := FF
+VIEW_ARRIVALS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SETUP_CORNER) $(VIEW_HOLD_CORNER),\
+  $(VIEW_WORK)/arrival_$(mode)_$(corner).txt))
+$(VIEW_ARRIVALS): $(VIEW_WORK)/arrival_%.txt: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) flow/clock_arrival.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(VIEW_WORK)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_SPEF=$(FINAL_SPEF) \
+	  $(call run_layout,flow/clock_arrival.tcl,$(FINAL_DIR)/$(TOP).odb,$(VIEW_WORK)/arrival_$*)
+$(VIEW_SDCS): $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/isv_%.sdc constraints/isv_corner.sdc scripts/plain_sdc.tcl \
+  $(VIEW_WORK)/arrival_%_$(VIEW_SETUP_CORNER).txt $(VIEW_WORK)/arrival_%_$(VIEW_HOLD_CORNER).txt
+	tclsh scripts/plain_sdc.tcl -leave isv_corner.sdc -leave sdc.tcl -setup $(word 4,$^) -hold $(word 5,$^) $< $@
+$(VIEW_DERATES): $(VIEWS_DIR)/$(TOP)_derate_%.tcl: constraints/isv_corner.sdc scripts/plain_sdc.tcl
+	SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(patsubst $*:%,%,$(filter $*:%,$(VIEW_ROLES))) tclsh scripts/plain_sdc.tcl $< $@
+
+# Checks of the views
+# Each view reads in the open tools, the ports agree with the RTL and the
+# layout, and each model agrees with flat timing at every port within
+# VIEW_TOLERANCE (ps). The flat timing comes from the layout tool.
+VIEW_CHECK = $(VIEWS_DIR)/check
+VIEW_TOLERANCE := 2
+VIEW_FLAT = $(VIEW_CORNERS:%=$(VIEW_CHECK)/flat_%.txt)
+CHECK_VIEWS := python3 scripts/check_views.py
+VIEW_READ = $(CHECK_VIEWS) read --lef $(VIEW_LEF) --libs $(VIEW_LIBS) --netlist $(VIEWS_DIR)/$(TOP).v --sdc $(VIEW_SDCS) \
+  --derates $(VIEW_DERATES) --work $(VIEW_CHECK)
+VIEW_PINS = $(CHECK_VIEWS) pins --rtl rtl/$(TOP).sv --module $(TOP) --netlist $(VIEWS_DIR)/$(TOP).v --lef $(VIEW_LEF) \
+  --libs $(VIEW_LIBS) --def $(FINAL_DEF) --blocked $(VIEW_BLOCKED) --mesh $(VIEW_MESH)
+view_model = $(CHECK_VIEWS) model --lib $(VIEWS_DIR)/$(TOP)_$(1).lib --corner $(1) --flat $(VIEW_CHECK)/flat_$(1).txt \
+  --sdc $(VIEWS_DIR)/$(TOP)_func.sdc --derate $(VIEWS_DIR)/$(TOP)_derate_$(1).tcl --tolerance $(VIEW_TOLERANCE) \
+  --work $(VIEW_CHECK)
+$(VIEW_FLAT): $(VIEW_CHECK)/flat_%.txt: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) scripts/port_timing.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(VIEW_CHECK)
+	CHECK_CORNER=$* CHECK_SPEF=$(FINAL_SPEF) $(call run_layout,scripts/port_timing.tcl,$(FINAL_DIR)/$(TOP).odb,$(VIEW_CHECK)/flat_$*)
+
+check-views: $(VIEW_FILES) $(VIEW_FLAT)
+	@status=0; \
+	$(VIEW_READ) || status=1; \
+	$(VIEW_PINS) || status=1; \
+	$(foreach corner,$(VIEW_CORNERS),$(call view_model,$(corner)) || status=1;) \
+	exit $$status
+
+# Each damaged view must fail its check with its own message: $(1) check,
+# $(2) message.
+VIEW_BAD = $(VIEWS_DIR)/negative
+define expect_view_failure
+	@if $(1) > $(VIEW_BAD)/last.log 2>&1; then echo "bad view not caught: $(2)"; exit 1; \
+	elif grep -q "^FAIL: .*$(2)" $(VIEW_BAD)/last.log; then echo "bad view caught: $(2)"; \
+	else echo "bad view not caught: $(2)"; tail -5 $(VIEW_BAD)/last.log; exit 1; fi
+endef
+
+check-views-negative: $(VIEW_FILES) $(VIEW_FLAT)
+	@mkdir -p $(VIEW_BAD)
+	sed -e '/^  PIN in_valid$$/,/^  END in_valid$$/d' $(VIEW_LEF) > $(VIEW_BAD)/no_pin.lef
+	$(call expect_view_failure,$(VIEW_PINS) --lef $(VIEW_BAD)/no_pin.lef,the LEF lacks port in_valid)
+	$(call expect_view_failure,python3 scripts/abstract_lef.py $(VIEW_WORK)/$(TOP).raw.lef $(FINAL_DEF) $(VIEW_BAD)/no_mesh.lef \
+	  --blocked $(VIEW_BLOCKED) --mesh M10,the layout has no supply wires on M10)
+	sed -E 's/^(  SIZE )[0-9.]+/\11000/' $(VIEW_LEF) > $(VIEW_BAD)/wide.lef
+	$(call expect_view_failure,$(VIEW_PINS) --lef $(VIEW_BAD)/wide.lef,LEF size .* is not the die's)
+	sed -e '/^  OBS$$/,/^  END$$/{/LAYER M3 ;/{N;d}}' $(VIEW_LEF) > $(VIEW_BAD)/open_m3.lef
+	$(call expect_view_failure,$(VIEW_PINS) --lef $(VIEW_BAD)/open_m3.lef,LEF obstruction on M3 does not cover the die)
+	sed -e '/type ("in_len")/,/}/{s/bit_width : 7;/bit_width : 8;/;s/bit_from : 6;/bit_from : 7;/}' \
+	  $(VIEWS_DIR)/$(TOP)_SS.lib > $(VIEW_BAD)/wide_bus.lib
+	$(call expect_view_failure,$(VIEW_PINS) --libs $(VIEW_BAD)/wide_bus.lib,gives port in_len 8 bits)
+	$(call expect_view_failure,$(VIEW_PINS) --libs $(VIEW_WORK)/$(TOP)_SS.raw.lib,gives an area of)
+	sed -e 's/^\(derated output out_valid arrival_max_rise\) .*/\1 5000/' \
+	  -e 's/^\(plain output out_valid arrival_max_rise\) .*/\1 6000/' $(VIEW_WORK)/$(TOP)_SS.arrivals > $(VIEW_BAD)/odd.arrivals
+	$(call expect_view_failure,python3 scripts/liberty_view.py $(VIEW_WORK)/$(TOP)_SS.raw.lib $(VIEW_BAD)/odd.arrivals SS \
+	  $(VIEW_BAD)/odd.lib,out_valid arrival_max_rise starts at)
+	sed -e '$$a set_input_delay -clock clk [mean_clock_arrival clk] [get_ports rr_ack]' $(FUNC_SDC) > $(VIEW_BAD)/unresolved.sdc
+	$(call expect_view_failure,tclsh scripts/plain_sdc.tcl -leave isv_corner.sdc -leave sdc.tcl \
+	  -setup $(VIEW_WORK)/arrival_func_$(VIEW_SETUP_CORNER).txt -hold $(VIEW_WORK)/arrival_func_$(VIEW_HOLD_CORNER).txt \
+	  $(VIEW_BAD)/unresolved.sdc $(VIEW_BAD)/unresolved_plain.sdc,unresolved.sdc line .*: invalid command name)
+	sed -e 's/in_posdup/in_postdup/' $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEW_BAD)/missing_port.sdc
+	$(call expect_view_failure,$(VIEW_READ) --sdc $(VIEW_BAD)/missing_port.sdc,port 'in_postdup' not found)
+	sed -e '/^#/d' $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEW_BAD)/no_reasons.sdc
+	$(call expect_view_failure,$(VIEW_READ) --sdc $(VIEW_BAD)/no_reasons.sdc,exception without a reason)
+	python3 tests/cases/shift_arc.py $(VIEWS_DIR)/$(TOP)_SS.lib out_valid 20 $(VIEW_BAD)/late_arc.lib
+	$(call expect_view_failure,$(call view_model,SS) --lib $(VIEW_BAD)/late_arc.lib,differs from flat timing by .* at out_valid)
