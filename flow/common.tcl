@@ -79,6 +79,16 @@ proc write_stage {} {
   write_def $::env(FLOW_OUTPUT).def
 }
 
+# Synchronizer cells, by name
+proc is_synchronizer_cell {name} {
+  foreach pattern $::synchronizer_cells {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Clock port that a clock pin reaches through clock gates and buffers
 proc clock_port {iterm} {
   for {set depth 0} {$depth < 16} {incr depth} {

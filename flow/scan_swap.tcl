@@ -10,8 +10,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Flops
 # Each DFFHQNx1-3 becomes the SDFH of the same size and threshold, with the
-# same name. The synchronizers are the only modules that synthesis keeps, so
-# their flops are the cells with a path in their names, and these stay plain.
+# same name. The synchronizers' flops stay plain.
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -19,7 +18,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size flavor]} {
     continue
   }
-  if {[string first / $name] >= 0} {
+  if {[is_synchronizer_cell $name]} {
     incr kept
     continue
   }

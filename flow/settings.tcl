@@ -41,6 +41,8 @@ proc corner_libs {corner} {
 # and ICGx1 is the only clock gate. The x1p and xp cells crowd pins.
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set synchronizer_modules {isv_sync isv_reset_sync}
+# Cells of the synchronizer instances, which stay off the scan chains
+set synchronizer_cells {u_core_reset[./]* u_apb_reset[./]* u_host.u_sync_request[./]* u_host.u_sync_status[./]*}
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* SDF*

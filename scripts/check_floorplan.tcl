@@ -316,7 +316,7 @@ if {$stage eq "placed"} {
         break
       }
       set inst [[lindex $target 3] getInst]
-      if {[string first / [$inst getName]] >= 0} {
+      if {[is_synchronizer_cell [$inst getName]]} {
         fail "scan chain $k passes synchronizer flop [$inst getName]"
       }
       if {[dict exists $on_chain [$inst getName]]} {
