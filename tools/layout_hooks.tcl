@@ -10,8 +10,7 @@ dict set tool_options clock_tree_synthesis [list -max_slew $clock_slew_aim -max_
 dict set tool_options extract_parasitics {-exact}
 
 # Placement
-# The placer's draw. Each of the three draws read put stage T's window flops
-# east of the hold row. The default one, draw 1, also spread the CRC over
-# 120 um, which left the placed layout 122 ps short and global routing
-# overflowing. Draw 3 keeps the CRC within 60 um and routes.
-dict set tool_options global_placement {-random_seed 3}
+# The placer takes its default draw. Trials name another in PLACEMENT_DRAW.
+if {[info exists ::env(PLACEMENT_DRAW)] && $::env(PLACEMENT_DRAW) ne ""} {
+  dict set tool_options global_placement [list -random_seed $::env(PLACEMENT_DRAW)]
+}

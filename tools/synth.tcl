@@ -29,9 +29,12 @@ set_design_rules -same_polarity
 # Clock gates from register enables
 set_clock_gating -cells $clock_gate_cell
 
-# Synchronizers stay modules of their own, so that later steps find their
-# flops by name and keep them off the scan chains.
+# Units
+# Each unit stays a module while logic is optimised across the borders, and
+# the flat netlist names every cell after its unit, so that placement can
+# hold a unit's cells in a region. The synchronizers keep their borders.
 set_keep_hierarchy $synchronizer_modules
+set_keep_hierarchy -all -across
 
 # Design
 read_rtl -top $top {*}$::env(SYNTH_SOURCES)
@@ -47,4 +50,4 @@ report_estimate -path_count 4 > $out/estimate.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 10 > $out/paths.txt
 write_register_record $out/registers.tsv
-write_netlist $out/$top.v
+write_netlist -flat -paths $out/$top.v
