@@ -8,7 +8,9 @@ set_propagated_clock [all_clocks]
 set reports $::env(FLOW_OUTPUT)
 
 # Routes
-# The congestion report lists each gcell that overflows, for the map.
+# The congestion report lists each gcell that overflows, for the map. The
+# router writes it only when a route overflows, so an old one goes first.
+file delete -force $reports.congestion.rpt
 global_route -congestion_report_file $reports.congestion.rpt -verbose
 
 # Repair

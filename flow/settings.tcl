@@ -61,6 +61,7 @@ set macro_halo 2.0
 
 # Placement
 set place_density 0.60
+set egress_band_width 10.0
 
 # Scan
 # Chains 0 to 14 hold the core registers and chain 15 the APB registers, as
