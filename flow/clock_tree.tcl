@@ -277,13 +277,16 @@ set members $regrouped
 puts "clock tree: $split_gates clock gates split or rebuilt into $copies copies"
 
 # Trunk
-# Two root buffers stand at the clock pin. The north one drives the hub at the
-# spine's west end above the hold row and a repeater halfway up for the
-# southwest corner. The hub drives the spine's two repeaters, and the first of
-# them the band north of the spine, whose taps are early anyway. The south
-# root drives the branch through the channels of the hold row to the east
-# band, with repeaters 50 to 80 um apart, since minimum-width wire there has
-# about 25 ohm/um.
+# Two root buffers stand at the clock pin. The north one drives, up the west
+# edge, a repeater halfway up for the southwest corner, the hub on the spine
+# above the hold row and a repeater in the northwest band. The hub stands half
+# a leg in from the edge, which keeps its wide net short enough for 60 ps at
+# the far end, and drives the spine's three repeaters. The south root drives
+# the branch through the channels of the hold row to the east band, with
+# repeaters 50 to 80 um apart, since minimum-width wire there has about
+# 25 ohm/um. Fed from the spine's first repeater, the northwest taps were the
+# latest of the tree, and two spine repeaters left the far taps at 69 ps of
+# slew.
 lassign [centre [[$block findBTerm clk] getBBox]] pin_x pin_y
 set channels {}
 foreach left [lrange $hold_boxes 0 end-1] right [lrange $hold_boxes 1 end] {
@@ -291,22 +294,28 @@ foreach left [lrange $hold_boxes 0 end-1] right [lrange $hold_boxes 1 end] {
 }
 set hold_east [lindex $hold_boxes end 1]
 set leg 70.0
+
+# The south branch runs 3.5 um inside the core, in the gap between the first
+# M6 straps of the supply grid. Along the core's edge the straps pushed the
+# wide route from the root onto minimum-width M4 for 44 um.
+set south_y [expr {$core_ly + 3.5}]
 set repeater_plan [list \
-  north root_north [expr {$pin_x + 2.0}] $spine_y \
+  north root_north [expr {$pin_x + $leg / 2}] $spine_y \
   north_low root_north [expr {$pin_x + 2.0}] [expr {($core_ly + $spine_y) / 2}] \
   spine north [expr {$pin_x + $leg}] $spine_y \
+  spine_mid north [expr {$pin_x + 1.65 * $leg}] $spine_y \
   spine_east north [expr {$pin_x + 2.3 * $leg}] $spine_y \
-  upper spine [expr {$pin_x + $leg / 2}] [expr {($spine_y + $core_uy) / 2}] \
-  south root_south [lindex $channels 0] [expr {$core_ly + 1.0}] \
-  south_east south [lindex $channels end] [expr {$core_ly + 1.0}] \
+  upper root_north [expr {$pin_x + $leg / 2}] [expr {($spine_y + $core_uy) / 2}] \
+  south root_south [lindex $channels 0] $south_y \
+  south_east south [lindex $channels end] $south_y \
   east south_east [expr {$hold_east + 10.0}] [expr {[um $hold_top] / 3}]]
 
 set trunk_cells {}
 set trunk_nets [list $clock_net]
 set repeaters [dict create]
 set repeater_nets [dict create]
-foreach name {root_north root_south} {
-  set root [place_cell clk_$name $trunk_buffer $pin_x [expr {$core_ly + 1.0}]]
+foreach {name y} [list root_north [expr {$core_ly + 1.0}] root_south $south_y] {
+  set root [place_cell clk_$name $trunk_buffer $pin_x $y]
   [$root findITerm A] connect $clock_net
   dict set repeaters $name $root
   dict set repeater_nets $name [drive $root clk_trunk_$name]
@@ -499,6 +508,8 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   if {$target eq ""} {
     set target $latest
+    set slowest [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9]
+    puts "clock tree: latest taps [join [lmap {net mean} $slowest { format {%s %.1f} $net $mean }] {, }]"
   }
   set added 0
   dict for {tap_net mean} $means {

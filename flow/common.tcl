@@ -73,6 +73,19 @@ proc report_stage {{hold 1}} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.txt
 }
 
+# Parasitics of the routed wires at each corner loaded
+# Extracted with several corners loaded, the wires reach the timing of one
+# corner only, and the others are timed without them. The extraction is
+# therefore written out and read back for each corner.
+proc extract_corners {corners} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[tool_options extract_parasitics]
+  write_spef $::env(FLOW_OUTPUT).extracted.spef
+  foreach corner $corners {
+    read_spef -corner $corner $::env(FLOW_OUTPUT).extracted.spef
+  }
+}
+
 # Checkpoint, with a DEF for the tools that can't read the database
 proc write_stage {} {
   write_db $::env(FLOW_OUTPUT).odb

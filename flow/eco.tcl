@@ -10,7 +10,7 @@ set reports $::env(FLOW_OUTPUT)
 # Extracted wires
 # Port budgets count from the mean arrival on the extracted wires, so the
 # constraints are read again once they are known.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[tool_options extract_parasitics]
+extract_corners {SS FF}
 read_sdc $::env(FLOW_SDC)
 report_worst_slack -max
 report_tns
@@ -24,6 +24,25 @@ report_check_types -max_slew -max_capacitance -violators > $reports.limits_befor
 # whose new buffers can break them.
 remove_fillers
 global_route -start_incremental
+
+# Clock gates near the slew limit
+# Every clock gate is an ICGx1, the only one that synthesis uses. Where the
+# extracted slew at a gate's registers exceeds the tree's margin at the slow
+# corner, the gate takes the ICGx2 of its threshold, which has the same pins.
+set upsized 0
+foreach cell [get_cells -quiet -filter "ref_name =~ ICGx1_*"] {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+      -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > $clock_gate_slew} {
+    replace_cell $cell [string map {ICGx1_ ICGx2_} [get_property $cell ref_name]]
+    incr upsized
+  }
+}
+puts "eco: $upsized clock gates over $clock_gate_slew ps of slew upsized"
+
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -hold
 repair_design -slew_margin 20 -cap_margin 10
@@ -35,7 +54,7 @@ global_connect
 check_placement -verbose
 
 # Reports
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[tool_options extract_parasitics]
+extract_corners {SS FF}
 report_stage
 
 write_stage

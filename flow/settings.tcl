@@ -86,6 +86,7 @@ set gate_fanout 8
 set balance_buffer BUFx2_ASAP7_75t_L
 set balance_step 25
 set balance_rounds 10
+set clock_gate_slew 55
 
 # Routing
 # Signals stay on M1 to M7, and M1 holds the cell pins and rails, so routes
