@@ -49,7 +49,7 @@ include tools/sim.mk
 include model/model.mk
 LAYOUT_COMMON += $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan scan power global stitch place cts groute droute fill eco final gds picture \
+.PHONY: all synth floorplan scan power global stitch place cts groute droute fill eco final gds picture unit-picture \
   early check-floorplan check-floorplan-negative ci-signoff clean-flow
 all: place
 
@@ -216,12 +216,17 @@ record-tables-negative:
 	  echo "bad input caught: unreadable congestion row"; else echo "bad input not caught: unreadable congestion row"; exit 1; fi
 
 # Sign-off
-# The project's own checks and the full sign-off run, from a clean checkout
-# to GDS. Both always run, and either failing fails the target.
+# The project's own checks, the hand-off views with their checks and the full
+# sign-off run, from a clean checkout to GDS. The views come first, since
+# sign-off holds the committed ones to them. Every step runs, and any failing
+# fails the target.
 signoff: $(FINAL_GDS) $(FINAL_SPEF)
 	@status=0; \
 	$(MAKE) -s check-targets check-targets-negative || status=1; \
 	$(MAKE) -s scan-shift scan-shift-negative reset-x reset-x-negative || status=1; \
+	$(MAKE) -s equivalence-final equivalence-final-negative || status=1; \
+	$(MAKE) -s path-tables record-tables-negative || status=1; \
+	$(MAKE) -s views check-views check-views-negative || status=1; \
 	signoff run signoff/isv.toml || status=1; \
 	exit $$status
 
@@ -231,6 +236,20 @@ doc/layout.png: $(FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) \
 	  openroad -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 	@test -s $@
+
+# Placement picture by unit
+# Where each unit's cells stand after global placement, in colours of their
+# own, with the numbers behind them (nets between the units, room by band).
+# A cell without a unit's name takes the unit that most of its neighbours
+# have.
+UNITS_DIR := $(GLOBAL_DIR)/units
+PYTHON_EXE ?= python3
+unit-picture: $(GLOBAL_DIR)/$(TOP).odb
+	@mkdir -p $(UNITS_DIR)
+	PLACE_UNIT_MAP=$(UNITS_DIR)/units.txt $(call run_layout,scripts/placement_pulls.tcl,$(GLOBAL_DIR)/$(TOP).odb,$(UNITS_DIR)/pulls)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(GLOBAL_DIR)/$(TOP).def \
+	  PICTURE_UNITS=$(UNITS_DIR)/units.txt PICTURE_PNG=$(UNITS_DIR)/units.png PICTURE_TITLE="isv after global placement" \
+	  $(PYTHON_EXE) flow/picture_units.py
 
 # Early sign-off of the placed design
 early: $(PLACED_DEF)
