@@ -108,3 +108,14 @@ reason = "the APB slave has no wait states, so apb_pready is tied high and every
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every register is a 32-bit word, so the two low bits of the byte address are not decoded"
+
+# Hand-off views
+# The abstract and the timing models are committed, and make views builds
+# them again from the final layout.
+[[rebuilt]]
+committed = "views/isv.lef"
+built = "build/views/isv.lef"
+
+[[rebuilt]]
+committed = "views/isv_*.lib"
+built = "build/views/isv_*.lib"
