@@ -60,7 +60,8 @@ equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 # tree builder made. Each copy stands for the enable of its own flops, so the
 # job needs no more than the placed one. Taps and fillers are already left out
 # of the final netlist. The bad input has one XOR before a CRC register turned
-# into an XNOR, which the register-by-register step must report.
+# into an XNOR, which the register-by-register step must report for that
+# register.
 FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 $(FINAL_NETLIST): $(FINAL_DIR)/$(TOP).odb
 EQUIVALENCE_FINAL_DIR = $(realpath $(BUILD))/flow/eqcheck_final
@@ -90,13 +91,14 @@ equivalence-final: $(FINAL_NETLIST) $(SYNTH_NETLIST)
 equivalence-final-negative: $(FINAL_NETLIST) $(SYNTH_NETLIST)
 	@rm -rf $(EQUIVALENCE_NEGATIVE_DIR) && mkdir -p $(EQUIVALENCE_NEGATIVE_DIR)/in
 	@python3 tests/cases/invert_crc_gate.py $(FINAL_NETLIST) $(EQUIVALENCE_NEGATIVE_DIR)/damaged.v \
-	  --register 'u_digest.u_crc.crc[5]'
+	  > $(EQUIVALENCE_NEGATIVE_DIR)/damaged.txt && cat $(EQUIVALENCE_NEGATIVE_DIR)/damaged.txt
 	@python3 scripts/netlist_for_check.py $(TOP) scan_out $(SYNTH_NETLIST) $(EQUIVALENCE_NEGATIVE_DIR)/in/synth.v
 	@python3 scripts/netlist_for_check.py $(TOP) scan_out $(EQUIVALENCE_NEGATIVE_DIR)/damaged.v \
 	  $(EQUIVALENCE_NEGATIVE_DIR)/in/final.v
 	@$(EQUIVALENCE_JOB) tools/eqcheck_final.yaml > $(EQUIVALENCE_NEGATIVE_DIR)/final.yaml
 	@cd $(EQUIVALENCE_NEGATIVE_DIR) && $(EQUIVALENCE) --config final.yaml > final.out 2>&1; status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q 'Found difference for PO: u_digest\.u_crc\.crc\[5\]' final.out; then \
+	  register=$$(cut -d: -f1 damaged.txt); \
+	  if [ $$status -eq 1 ] && grep -qF "Found difference for PO: $$register" final.out; then \
 	    echo "bad input caught: $$(grep -h 'Found difference' final.out | sed 's/.*\] //')"; \
 	  else echo "bad input not caught: exit $$status, $$(grep -h 'Verdict' final.out | sed 's/.*Verdict: //' | cut -c1-100)"; exit 1; fi
 
