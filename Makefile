@@ -104,7 +104,22 @@ $(eval $(call layout_stage,cts,$(CTS_DIR),flow/clock_tree.tcl,$(PLACED_DIR),$(SL
 $(eval $(call layout_stage,groute,$(GROUTE_DIR),flow/global_route.tcl,$(CTS_DIR),$(SLACK_LINES)\|overflow))
 $(eval $(call layout_stage,droute,$(DROUTE_DIR),flow/detail_route.tcl,$(GROUTE_DIR)))
 $(eval $(call layout_stage,fill,$(FILL_DIR),flow/fill.tcl,$(DROUTE_DIR)))
-$(eval $(call layout_stage,eco,$(ECO_DIR),flow/eco.tcl,$(FILL_DIR),$(SLACK_LINES)))
+# ECO
+# The ECO repairs on the parasitics that OpenROAD extracts from the routed
+# DEF, as sign-off does. The layout tool's own extraction prices the wide
+# clock backbone at its width, about a third of the resistance that this one
+# gives it, and hold across the trunk's branches then looked up to 17 ps
+# better than sign-off found it.
+ECO_SPEF := $(FILL_DIR)/$(TOP).routed.spef
+$(ECO_SPEF): $(FILL_DIR)/$(TOP).odb flow/extract_routed.tcl flow/settings.tcl
+	EXTRACT_DEF=$(FILL_DIR)/$(TOP).def EXTRACT_SPEF=$@ openroad -no_splash -exit flow/extract_routed.tcl \
+	  > $(FILL_DIR)/$(TOP).routed.log 2>&1 || { tail -20 $(FILL_DIR)/$(TOP).routed.log; exit 1; }
+eco: $(ECO_DIR)/$(TOP).odb
+$(ECO_DIR)/inputs.sha: $(FILL_DIR)/$(TOP).odb $(ECO_SPEF) FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl $(LAYOUT_COMMON))
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
+	ECO_SPEF=$(ECO_SPEF) $(call run_layout,flow/eco.tcl,$(FILL_DIR)/$(TOP).odb,$(ECO_DIR)/$(TOP))
+	@grep "$(SLACK_LINES)" $(ECO_DIR)/$(TOP).log | tail -6
 $(eval $(call layout_stage,final,$(FINAL_DIR),flow/final.tcl,$(ECO_DIR)))
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DIR)/$(TOP).odb
 $(FINAL_DEF): $(FINAL_DIR)/$(TOP).odb

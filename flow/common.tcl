@@ -73,12 +73,20 @@ proc report_stage {{hold 1}} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.txt
 }
 
+# Cut resistances for extraction
+proc price_cuts {} {
+  dict for {layer ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 # Parasitics of the routed wires at each corner loaded
 # Extracted with several corners loaded, the wires reach the timing of one
 # corner only, and the others are timed without them. The extraction is
 # therefore written out and read back for each corner.
 proc extract_corners {corners} {
   global platform_dir
+  price_cuts
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[tool_options extract_parasitics]
   write_spef $::env(FLOW_OUTPUT).extracted.spef
   foreach corner $corners {

@@ -10,7 +10,9 @@ set reports $::env(FLOW_OUTPUT)
 # Extracted wires
 # Port budgets count from the mean arrival on the extracted wires, so the
 # constraints are read again once they are known.
-extract_corners {SS FF}
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 read_sdc $::env(FLOW_SDC)
 report_worst_slack -max
 report_tns
@@ -44,7 +46,7 @@ foreach cell [get_cells -quiet -filter "ref_name =~ ICGx1_*"] {
 puts "eco: $upsized clock gates over $clock_gate_slew ps of slew upsized"
 
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -hold
+repair_timing -setup -hold -hold_margin $hold_margin
 repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 global_route -end_incremental

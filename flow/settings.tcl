@@ -96,5 +96,14 @@ set signal_layers M2-M7
 set clock_layers $trunk_layers
 set supply_layers {M8 M9}
 
+# Extraction
+# The technology LEF gives the cuts no resistance, and extraction would take
+# the vias as shorts. They get the platform's values, in ohms a cut.
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+
+# ECO
+# Hold is repaired to 10 ps of slack on the extracted wires.
+set hold_margin 10
+
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
