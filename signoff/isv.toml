@@ -20,11 +20,17 @@ sdc = ["constraints/isv_func.sdc"]
 name = "shift"
 sdc = ["constraints/isv_shift.sdc"]
 
+# Power is judged at the typical corner. Another corner's figure is a run of
+# its own: signoff run signoff/isv.toml --only power -D power_corner=SS.
+[vars]
+power_corner = "TT"
+
 # Supply feed points
 # Bumps on a 50 um grid for each rail, the VSS grid 25 um off the VDD grid in
 # both directions, each over an M9 strap of its own net. A bump's pad is
 # 16 um wide, so it feeds its strap at three points 8 um apart.
 [power]
+corner = "$power_corner"
 sources.VDD = [
   ["M9", 9.36, 22.0], ["M9", 9.36, 30.0], ["M9", 9.36, 38.0],
   ["M9", 59.36, 22.0], ["M9", 59.36, 30.0], ["M9", 59.36, 38.0],
