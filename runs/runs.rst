@@ -12,8 +12,9 @@ P1   de6b178  detailed placement  -37.3     -75.9                               
 P2   32cc91d  detailed placement  +8.0      0                                   21,535      RESEND_ENTRIES = 8
 R1   4d23497  GDS, full sign-off  +79.4     0         +2.5       0         0    22,783      clock tree and routing; IR drop missed
 R2   1f43009  GDS, full sign-off  +25.8     0         +4.5       0         0    22,776      denser M8/M9 mesh; IR drop 1.30%
-R3a  4a7da14  global routing      -122.4    -1012.1              27,603              21,964      default draw spreads the CRC; stopped
+R3a  4a7da14  global routing      -122.4    -1012.1              27,603         21,964      default draw spreads the CRC; stopped
 R3   4c6dea1  GDS, full sign-off  +51.8     0         +7.6       0         0    23,126      take-over rule; wide clock backbone
+R4   81893dd  GDS, full sign-off  +38.5     0         +11.4      0         0    23,081      plan from the data flow; default draw
 ===  =======  ==================  ========  ========  =========  ========  ===  ==========  ======================================
 
 From R1 on, slack is sign-off's, with extracted parasitics and propagated
@@ -27,6 +28,7 @@ first global route.
 
 Records: ``p1_first_synthesis.rst``, ``p2_resend_entries.rst``,
 ``r1_first_signoff.rst``, ``r2_supply_mesh.rst``, ``r3_takeover_trunk.rst``
-(R3a and R3). ``signoff.csv`` holds the figures of R3 that the sign-off
-command compares later runs with. ``signoff run signoff/isv.toml --record``
+(R3a and R3), ``r4_placement_clock.rst`` (R4, with the placement trials T0
+to T8 on three draws each and the clock tree's trials). ``signoff.csv`` holds
+the figures of R4 that the sign-off command compares later runs with. ``signoff run signoff/isv.toml --record``
 wrote it.
