@@ -716,20 +716,42 @@ The registers that launch into each macro are placed beside its pin edge.
 Each macro input needs 50 ps of hold at every corner, and we do not want the
 hold buffers on a long setup path.
 
-The logic follows the data from west to east. Ingress and stage T sit in the
-west band. The resend requester, hold allocation, release engine and APB sit
-in the middle north band, above the hold row. Merge, egress and the digest
-unit sit in the east band.
+The logic follows the data from west to east, and each unit sits beside the
+pins and macros that it talks to.
 
-The placer does not keep to this everywhere. With the take-over rule's netlist
-(run R3), each of the three draws that we read put the tracker's window flops,
-6,300 of its 7,500 registers, in the east band, and the merge, egress and
-digest stages above the middle of the hold row. Ingress, hold allocation,
-release and APB stay west, and the requester north of the middle. The layout
-closes timing and routing in this arrangement. OpenROAD's regions would hold
-the units where the plan puts them, but they act as fences, and since only
-registers keep their unit's name, the unnamed logic of a unit would have to
-stand outside its own region.
+====================================  ===================================  ==========================================
+Band                                  Units                                Held there by
+====================================  ===================================  ==========================================
+west, south of the tracker RAMs       ingress, hold allocation, length     the ingress pins and the pin edge of the
+                                      table, stage M data                  first hold macro
+west, north                           APB host, counters, event FIFO       the APB pins
+middle west, beside the tracker RAMs  stage T, release engine              the tracker and slot-pointer RAMs
+north, west of the middle             resend requester                     the request pins and stage T
+middle, between the macro rows        window flops                         stage T and the requester
+east                                  merge, CRC and digest unit           the digest row and the hold row's east end
+east edge, 10 um                      egress registers                     the egress pins, and a region during
+                                                                           global placement
+====================================  ===================================  ==========================================
+
+The window flops take a quarter of the cell area, and they connect to no pin
+or macro. Stage I reads a session's 51 bits through a 128:1 mux and stage W
+writes them back, about 250 nets, and the requester's deferred search reads
+the waiting bits, about 200 nets more. They therefore go where there is room
+next to stage T. The west band has none to spare. At the placement density of
+0.60 it has room for 5,800 um2 of cells, and the ingress, hold, host and
+stage T logic that its pins and RAMs hold there take 5,200 um2. An earlier
+plan put the window in the west band too. Held there by a region, it pushed
+the hold allocation east, raised the wire length by a quarter and left global
+routing overflowing at the hold row in two draws of three (run R4). In the
+middle band the window's nets run 40 to 60 um to stage T.
+
+Synthesis names every cell after its unit, so that a region can hold all of
+a unit's logic. The egress unit and its port buffers are held in a 10 um band
+along the east edge during global placement, and the region is removed after
+it. Left free, the egress registers followed the merge toward the middle in
+one draw of three, and ``out_ready``, which enables all 1,100 of them, missed
+by 85 ps at placement. The other units find their bands from their pins and
+macros, and every draw read puts each of them in the same band (run R4).
 
 =================  ==========================================  =====  =====
 Edge               Ports                                       Pins   Layer
@@ -751,15 +773,17 @@ Clock tree
 ----------
 
 ``clk`` enters at the southwest corner, where two root buffers stand. The
-north root drives a backbone up the west edge to a hub on the spine above the
-hold row, and the hub drives the repeaters along the spine and in the band
-north of it. A repeater halfway up the west edge, also on the north root,
-serves the southwest corner. The south root drives a branch along the south
-edge through the hold row's channels to the east band. The repeaters feed the
-taps, and the tree builder makes the leaf clusters below each tap. The SRAM
-clock pins hang on the register tree, so the macros see the same insertion
-delay as the registers around them. ``pclk`` enters on the north edge beside
-the APB pins and has its own small tree.
+north root drives a backbone up the west edge to a repeater halfway up for
+the southwest corner, a hub on the spine above the hold row and a repeater in
+the northwest band. The hub stands 35 um in from the west edge and drives
+three repeaters along the spine. The south
+root drives a branch 3.5 um inside the south edge, in the gap between the
+first M6 straps of the supply grid, through the hold row's channels to the
+east band. The repeaters feed the taps, and the tree builder makes the leaf
+clusters below each tap. The SRAM clock pins hang on the register tree, so
+the macros see the same insertion delay as the registers around them.
+``pclk`` enters on the north edge beside the APB pins and has its own small
+tree.
 
 The trunk routes on M6 and M7 under non-default rules. The backbone nets, the
 roots' and the hub's, drive only repeaters and are 0.16 um wide, the second
@@ -781,7 +805,14 @@ trunk wire on M6 and M7            at least 95%
 The tree is built to meet the slew limit at the slow corner, and the slew is
 measured at every pin of the tree at each corner and mode.
 
-The farthest sinks sit in the northeast corner, about 207 + 148 = 355 um of
+Each tap whose registers are early gets small delay buffers in front of it
+until its mean arrival is near the latest tap's. Clock gates are ICGx1 cells
+from synthesis, split so that each drives at most 8 registers within 12 um.
+The ECO stage times the routed tree at each corner and gives a gate whose
+registers see more than 55 ps of slew at the slow corner the ICGx2 of its
+threshold.
+
+The farthest sinks sit in the northeast corner, about 223 + 159 = 382 um of
 wire from the pin. The trunk covers about 275 um of that (90 um north to the
 spine and 185 um east along it), and the leaf levels the last 80 um. We split
 the insertion budget by level as follows.
@@ -802,7 +833,7 @@ give 174 ps, with a slew under 40 ps at each repeater. This needs wire of
 about the platform's M6 resistance (11.9 ohm/um). The extracted wire at the
 minimum width has about 25 ohm/um, and a trunk built at that width (run R2)
 needed a repeater every 50 to 75 um, five stages to the far taps, and reached
-399 ps. The wide backbone carries the 100 um up the west edge and the 140 um
+399 ps. The wide backbone carries the 100 um up the west edge and the 125 um
 along the spine in one stage each. The leaf levels use smaller buffers
 on 12 to 15 fF, at about 40 ps each or 43 ps derated, over short wires. The
 300 ps total leaves 50 ps under the target for the balancing that the tree
@@ -855,7 +886,7 @@ ports.
 Each chain holds the flops of one clock domain, so the few ``pclk`` flops make
 one chain and the ``clk`` flops the other fifteen. At ``RESEND_ENTRIES`` = 8
 the fifteen ``clk`` chains hold 1,197 or 1,198 flops each and the ``pclk``
-chain 698, 18,654 scan flops in all (run R3).
+chain 698, 18,654 scan flops in all (runs R3 and R4).
 
 SDFH has no reset pin. Every flop therefore takes a synchronous reset, so that
 it can be a scan flop. Only the reset synchronizer flops reset asynchronously,
@@ -903,6 +934,9 @@ placed cells at 8 entries          73,758 without the 6,939 tap cells (P2)
 with the take-over rule            56,261 synthesized, 18,666 registers;
                                    75,168 placed and 87,058 routed, without
                                    the tap and fill cells (run R3)
+with every cell named after its    55,979 synthesized, 18,666 registers;
+unit                               75,771 placed and 89,902 routed, without
+                                   the tap and fill cells (run R4)
 =================================  ==========================================
 
 Eight entries is the accepted setting nearest the planned size, and the
@@ -919,14 +953,18 @@ Known risks
 * The window-advance loop in stage T must close in one cycle under the aging
   derate, with the forwarding mux in it.
 * The insertion delay from the corner clock pin is tight with 60 ps slews
-  and the trunk held to M6 and M7. The estimate leaves 50 ps, and run R3 met
-  the target with 3.5 ps to spare.
+  and the trunk held to M6 and M7. The estimate leaves 50 ps, and run R4 met
+  the target with 15.7 ps to spare. That figure rests on the layout tool's
+  extraction, which prices the 0.16 um backbone at its width. Sign-off's
+  extraction gives that wire about 2.6 times the resistance, and on its
+  parasitics the tree would be later and slower at the northwest repeater
+  (run R4).
 * The two 512-bit buses to and from the hold macros and the in-order bus from
   stage T to the merge cross the core and may crowd the routing around the
   hold row.
 * The macro inputs need 50 ps of hold at every corner, on about 1,100 pins.
 * The window flops are 6,656 scan flops of 0.36 um2, about 2,400 um2 or a
-  third of the cell area that the core was sized for. At 16 entries the
+  quarter of the cell area that the core was sized for (9,499 um2). At 16 entries the
   estimate is 11% over the planned size, which points to ``RESEND_ENTRIES``
   near the low end of its range.
 * The SRAM timing rests on typical views, so the margins on the macro paths
