@@ -379,8 +379,10 @@ These points are open, and each one bears on the chip:
   extraction. On sign-off's extraction, which prices the wide trunk wire at
   about the minimum width's resistance, the slew at the northwest repeater's
   input would read 91.1 ps against the block's 60 ps (run R4).
-* The sign-off's DRC deck ran on a sample of 79 of the die's 391 windows
-  (run R4). The rest of the die has not been checked against the deck.
+* The sign-off's DRC deck samples 79 of the die's 391 windows a run. For the
+  release it ran with five seeds on 232 windows and found no violation (run record
+  Release 1.0). The other 159 windows have not been checked
+  against the deck.
 * The sign-off's RTL-to-layout comparison rests on 20,000 random cycles for
   95 of its 57,818 compare points, the CRC outputs (run R4). The project's own
   equivalence check proves the routed netlist equal to the RTL in full.

@@ -30,5 +30,7 @@ Records: ``p1_first_synthesis.rst``, ``p2_resend_entries.rst``,
 ``r1_first_signoff.rst``, ``r2_supply_mesh.rst``, ``r3_takeover_trunk.rst``
 (R3a and R3), ``r4_placement_clock.rst`` (R4, with the placement trials T0
 to T8 on three draws each and the clock tree's trials). ``signoff.csv`` holds
-the figures of R4 that the sign-off command compares later runs with. ``signoff run signoff/isv.toml --record``
+the figures of R4 that the sign-off command compares later runs with.
+``release_1.0.rst`` records the release of R4's layout as 1.0 (commit
+d28a3c0). ``signoff run signoff/isv.toml --record``
 wrote it.

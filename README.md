@@ -12,6 +12,11 @@ macros.
 
 ![Routed layout of run R4, with cell density](doc/layout.png)
 
+Release 1.0 is commit d28a3c0, the layout of run R4. From a fresh clone of
+it, `make signoff` and `signoff run signoff/isv.toml --release` both gave
+SIGNOFF PASS (30 checks passed, 4 not applicable), and the views were built
+and checked in the same run ([runs/release_1.0.rst](runs/release_1.0.rst)).
+
 ## Targets and results
 
 The RTL was frozen at commit 1f43009 (its RTL is that of 32cc91d), and every
@@ -54,13 +59,14 @@ width; sign-off's extraction gives that wire about 2.6 times the resistance
 
 ## What is closed and what is open
 
-The design is signed off. The sign-off command gives SIGNOFF PASS on the layout
-of run R4 (29 checks passed, 5 not applicable, with the figures written to
-runs/signoff.csv by `--record` on commit a0afb4e), including the die-area goal
-and the committed hand-off views held to the rebuilt ones. The project's own
-target checks, the scan shift and reset checks, the routed netlist's
-equivalence and the views' checks pass on it, each also failing on its bad
-input, so nothing stands in a pending list.
+The design is signed off and released as 1.0. The sign-off command gives
+SIGNOFF PASS on the layout of run R4: with `--record` on commit a0afb4e, which
+wrote runs/signoff.csv, and from a fresh clone of the release commit d28a3c0 in
+`make signoff` and with `--release` (30 checks passed each), including the die-
+area goal and the committed hand-off views held to the rebuilt ones. The
+project's own target checks, the scan shift and reset checks, the routed
+netlist's equivalence and the views' checks pass on it, each also failing on
+its bad input, so nothing stands in a pending list.
 
 These points are open or weak, and none of them is hidden by a waiver:
 
@@ -81,12 +87,14 @@ These points are open or weak, and none of them is hidden by a waiver:
 - Setup at SS has +38.5 ps, less than R3's +51.8 ps, and the clock slew at SS
   has 1.1 ps to spare.
 - The macro paths rest on typical timing views only, derated by 10%.
-- The sign-off's RTL-to-layout comparison rests on 20,000 random cycles for 95
-  of its 57,818 compare points, the CRC outputs. `make equivalence-final`
+- The DRC deck samples the die's windows. For the release it ran with five
+  seeds, on 232 of the 391 windows, with no violation; the other 159 are
+  unchecked.
+- The sign-off's RTL-to-layout comparison rests on 20,000 random cycles for 94
+  to 95 of its 57,818 compare points, the CRC outputs. `make equivalence-final`
   proves the routed netlist equal to the RTL in full through the synthesized
   netlist (1,820 and 47,449 compare points, both steps ending EQUIVALENT),
-  those registers included. Sign-off's DRC deck ran on a sample of the die's
-  windows (79 of 391).
+  those registers included.
 - The stash record's oldest entry can never be needed (review row W1), so
   mutant 97 survives, and mutant 4 changes nothing at the ports.
 - The RTL frees a run's hold slots two cycles after the accept, where the
