@@ -111,7 +111,7 @@ $(eval $(call layout_stage,fill,$(FILL_DIR),flow/fill.tcl,$(DROUTE_DIR)))
 # gives it, and hold across the trunk's branches then looked up to 17 ps
 # better than sign-off found it.
 ECO_SPEF := $(FILL_DIR)/$(TOP).routed.spef
-$(ECO_SPEF): $(FILL_DIR)/$(TOP).odb flow/extract_routed.tcl flow/settings.tcl
+$(ECO_SPEF): $(FILL_DIR)/$(TOP).odb flow/extract_routed.tcl flow/common.tcl flow/settings.tcl
 	EXTRACT_DEF=$(FILL_DIR)/$(TOP).def EXTRACT_SPEF=$@ openroad -no_splash -exit flow/extract_routed.tcl \
 	  > $(FILL_DIR)/$(TOP).routed.log 2>&1 || { tail -20 $(FILL_DIR)/$(TOP).routed.log; exit 1; }
 eco: $(ECO_DIR)/$(TOP).odb
