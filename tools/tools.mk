@@ -119,14 +119,14 @@ endef
 
 # Clock checks: $(1) corner, $(2) mode, $(3) database, $(4) parasitics
 define run_clock_check
-	CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_SPEF=$(4) FLOW_INPUT=$(3) FLOW_SDC=$(FLOW_SDC) \
+	CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_SPEF="$(4)" FLOW_INPUT=$(3) FLOW_SDC=$(FLOW_SDC) \
 	  $(LAYOUT) -exit scripts/check_clock.tcl > $(basename $(3)).clock_$(1)_$(2).log 2>&1; status=$$?; \
 	  grep -h "^FAIL\|^clock\|^Error" $(basename $(3)).clock_$(1)_$(2).log; exit $$status
 endef
 
 # The same on a bad input, which must fail with the message $(5)
 define expect_clock_failure
-	CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_SPEF=$(4) FLOW_INPUT=$(3) FLOW_SDC=$(FLOW_SDC) \
+	CHECK_CORNER=$(1) CHECK_MODE=$(2) CHECK_SPEF="$(4)" FLOW_INPUT=$(3) FLOW_SDC=$(FLOW_SDC) \
 	  $(LAYOUT) -exit scripts/check_clock.tcl > $(CHECK_DIR)/last.log 2>&1; status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q "^FAIL: .*$(5)" $(CHECK_DIR)/last.log; then echo "bad input caught: $(5)"; \
 	  else echo "bad input not caught: $(5)"; exit 1; fi
