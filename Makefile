@@ -110,13 +110,16 @@ $(eval $(call layout_stage,fill,$(FILL_DIR),flow/fill.tcl,$(DROUTE_DIR)))
 # clock backbone at its width, about a third of the resistance that this one
 # gives it, and hold across the trunk's branches then looked up to 17 ps
 # better than sign-off found it.
+define routed_spef
+$(1)/$(TOP).routed.spef: $(1)/$(TOP).odb flow/extract_routed.tcl flow/common.tcl flow/settings.tcl
+	EXTRACT_DEF=$(1)/$(TOP).def EXTRACT_SPEF=$$@ openroad -no_splash -exit flow/extract_routed.tcl \
+	  > $(1)/$(TOP).routed.log 2>&1 || { tail -20 $(1)/$(TOP).routed.log; exit 1; }
+endef
+$(eval $(call routed_spef,$(FILL_DIR)))
 ECO_SPEF := $(FILL_DIR)/$(TOP).routed.spef
-$(ECO_SPEF): $(FILL_DIR)/$(TOP).odb flow/extract_routed.tcl flow/common.tcl flow/settings.tcl
-	EXTRACT_DEF=$(FILL_DIR)/$(TOP).def EXTRACT_SPEF=$@ openroad -no_splash -exit flow/extract_routed.tcl \
-	  > $(FILL_DIR)/$(TOP).routed.log 2>&1 || { tail -20 $(FILL_DIR)/$(TOP).routed.log; exit 1; }
 eco: $(ECO_DIR)/$(TOP).odb
 $(ECO_DIR)/inputs.sha: $(FILL_DIR)/$(TOP).odb $(ECO_SPEF) FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl $(LAYOUT_COMMON))
+	$(call stamp,$(filter-out FORCE,$^) flow/eco.tcl flow/extract_routed.tcl $(LAYOUT_COMMON))
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
 	ECO_SPEF=$(ECO_SPEF) $(call run_layout,flow/eco.tcl,$(FILL_DIR)/$(TOP).odb,$(ECO_DIR)/$(TOP))
 	@grep "$(SLACK_LINES)" $(ECO_DIR)/$(TOP).log | tail -6
@@ -144,9 +147,16 @@ $(FINAL_GDS): $(FINAL_DEF) $(FINAL_DIR)/klayout.lyt
 	@grep "ERROR\|WARNING" $(FINAL_DIR)/gds.log | head -5
 
 # Parasitics of the final layout
+# Two extractions of the same wires: the layout tool's, which prices each wire
+# at its drawn width, and sign-off's, OpenROAD's from the routed DEF, which
+# prices every width at the minimum width's resistance. The clock checks read
+# both.
 FINAL_SPEF := $(FINAL_DIR)/$(TOP)_rc.spef
 $(FINAL_SPEF): $(FINAL_DIR)/$(TOP).odb flow/extract.tcl
 	$(call run_layout,flow/extract.tcl,$(FINAL_DIR)/$(TOP).odb,$(FINAL_DIR)/$(TOP)_rc)
+$(eval $(call routed_spef,$(FINAL_DIR)))
+ROUTED_SPEF := $(FINAL_DIR)/$(TOP).routed.spef
+CLOCK_SPEFS = layout $(FINAL_SPEF) signoff $(ROUTED_SPEF)
 
 # Targets that sign-off does not measure
 # Clock insertion, skew and slew at each corner and mode, the trunk's layers,
@@ -154,7 +164,7 @@ $(FINAL_SPEF): $(FINAL_DIR)/$(TOP).odb flow/extract.tcl
 CORNERS := SS TT FF
 MODES := func shift
 .PHONY: check-targets check-targets-negative signoff
-check-targets: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) $(FINAL_DEF) $(FLOORPLAN_DIR)/$(TOP).odb
+check-targets: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) $(ROUTED_SPEF) $(FINAL_DEF) $(FLOORPLAN_DIR)/$(TOP).odb
 	@status=0; \
 	for corner in $(CORNERS); do for mode in $(MODES); do \
 	  $(MAKE) -s clock-check CLOCK_CORNER=$$corner CLOCK_MODE=$$mode || status=1; \
@@ -166,16 +176,18 @@ check-targets: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) $(FINAL_DEF) $(FLOORPLAN_DI
 
 .PHONY: clock-check check-outline
 clock-check:
-	$(call run_clock_check,$(CLOCK_CORNER),$(CLOCK_MODE),$(FINAL_DIR)/$(TOP).odb,$(FINAL_SPEF))
+	$(call run_clock_check,$(CLOCK_CORNER),$(CLOCK_MODE),$(FINAL_DIR)/$(TOP).odb,$(CLOCK_SPEFS))
 check-outline: $(FLOORPLAN_DIR)/$(TOP).odb
 	$(call run_check,floorplan,$(FLOORPLAN_DIR)/$(TOP).odb,$(FUNC_SDC))
 
 # Each bad input must fail its check with its own message.
-check-targets-negative: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) $(FINAL_DEF) $(FLOORPLAN_DIR)/$(TOP).odb
+check-targets-negative: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) $(ROUTED_SPEF) $(FINAL_DEF) $(FLOORPLAN_DIR)/$(TOP).odb
 	@mkdir -p $(CHECK_DIR)
 	$(call run_layout,tests/cases/weak_trunk.tcl,$(FINAL_DIR)/$(TOP).odb,$(CHECK_DIR)/weak_trunk)
-	$(call expect_clock_failure,SS,func,$(CHECK_DIR)/weak_trunk.odb,$(FINAL_SPEF),clock clk slew)
-	$(call expect_clock_failure,SS,func,$(CHECK_DIR)/weak_trunk.odb,$(FINAL_SPEF),clock clk insertion)
+	$(call expect_clock_failure,SS,func,$(CHECK_DIR)/weak_trunk.odb,layout $(FINAL_SPEF),clock clk slew)
+	$(call expect_clock_failure,SS,func,$(CHECK_DIR)/weak_trunk.odb,layout $(FINAL_SPEF),clock clk insertion)
+	python3 tests/cases/resistive_trunk.py $(ROUTED_SPEF) $(CHECK_DIR)/resistive_trunk.spef
+	$(call expect_clock_failure,SS,func,$(FINAL_DIR)/$(TOP).odb,layout $(FINAL_SPEF) signoff $(CHECK_DIR)/resistive_trunk.spef,clock clk slew .* on the signoff extraction)
 	sed -e '/NONDEFAULTRULE clock_trunk/,/;/s/\(ROUTED\|NEW\) M[67] /\1 M4 /g' $(FINAL_DEF) > $(CHECK_DIR)/low_trunk.def
 	@if python3 scripts/check_trunk.py $(CHECK_DIR)/low_trunk.def | grep -q "^FAIL: .*under 95%"; then \
 	  echo "bad input caught: trunk under 95%"; else echo "bad input not caught: trunk under 95%"; exit 1; fi
@@ -188,16 +200,20 @@ check-targets-negative: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) $(FINAL_DEF) $(FLO
 # Tables for the run records
 # The worst setup paths at SS and hold paths at FF in the functional mode, and
 # the congestion by layer after global routing, from the layout at hand, which
-# these targets do not rebuild. DB, SPEF and OUT name another layout. Without
+# these targets do not rebuild. The wires are sign-off's extraction of the
+# routed DEF, so that the paths' slack is sign-off's; slack-match compares
+# them with sign-off's own table once it has run. DB, SPEF and OUT name
+# another layout. Without
 # SPEF the wires are estimated from placement, or from a new global route with
 # ESTIMATE=global_routing, and the clocks stay ideal until the tree is built.
 DB := $(FINAL_DIR)/$(TOP).odb
-SPEF := $(FINAL_SPEF)
+SPEF := $(ROUTED_SPEF)
 OUT = $(patsubst %/,%,$(dir $(DB)))
 ESTIMATE := placement
 PATH_COUNT := 10
 ROUTE_LOG := $(GROUTE_DIR)/$(TOP).log
-.PHONY: path-tables congestion-table record-tables-negative
+SIGNOFF_OUT := build/signoff/isv
+.PHONY: path-tables congestion-table record-tables-negative slack-match slack-match-negative
 
 # Paths at $(1) corner for $(2) setup or hold
 define path_table
@@ -213,6 +229,37 @@ path-tables:
 
 congestion-table:
 	@python3 scripts/congestion_table.py $(ROUTE_LOG)
+
+# Resistance and capacitance per um of a 0.16 um clock net and a
+# minimum-width one, on both extractions, against a hand calculation from the
+# kit's sheet resistance, width and spacing
+WIRE_DEF := $(FINAL_DEF)
+WIRE_SPEFS := layout $(FINAL_SPEF) signoff $(ROUTED_SPEF)
+WIRE_NETS := clk_trunk_north clk_trunk_upper
+.PHONY: wire-rc
+wire-rc:
+	@WIRE_DEF=$(WIRE_DEF) WIRE_SPEFS="$(WIRE_SPEFS)" WIRE_NETS="$(WIRE_NETS)" WIRE_LEFS="$(LAYOUT_LEFS)" \
+	  WIRE_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  WIRE_CUTS="$(shell echo 'source flow/settings.tcl; puts $$cut_resistance' | tclsh)" \
+	  openroad -python -no_splash -exit scripts/wire_rc.py 2>&1 | grep -v '^\[INFO\|^\[WARNING'
+
+# The record's paths against sign-off's slack at the same end points, within
+# 1 ps
+slack-match:
+	@status=0; \
+	python3 scripts/slack_match.py $(OUT)/paths_SS_setup.txt $(SIGNOFF_OUT)/timing/func/SS/sta.tsv setup || status=1; \
+	python3 scripts/slack_match.py $(OUT)/paths_FF_hold.txt $(SIGNOFF_OUT)/timing/func/FF/sta.tsv hold || status=1; \
+	exit $$status
+
+# A record whose first path is 2 ps off sign-off's slack
+slack-match-negative:
+	@mkdir -p $(CHECK_DIR)
+	awk 'n == 2 && !done { sub(/^ *[-+][0-9.]+/, sprintf("%+10.1f", $$1 + 2.0)); done = 1 } /^=====/ { n++ } { print }' \
+	  $(OUT)/paths_SS_setup.txt > $(CHECK_DIR)/shifted_paths.txt
+	@python3 scripts/slack_match.py $(CHECK_DIR)/shifted_paths.txt $(SIGNOFF_OUT)/timing/func/SS/sta.tsv setup \
+	  > $(CHECK_DIR)/last.log; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL: .* ps in the record, .* ps at sign-off" $(CHECK_DIR)/last.log; then \
+	  echo "bad input caught: record 2 ps off sign-off"; else echo "bad input not caught: record 2 ps off sign-off"; exit 1; fi
 
 # Each bad input must fail with its own message.
 record-tables-negative:
@@ -235,7 +282,7 @@ record-tables-negative:
 # sign-off run, from a clean checkout to GDS. The views come first, since
 # sign-off holds the committed ones to them. Every step runs, and any failing
 # fails the target.
-signoff: $(FINAL_GDS) $(FINAL_SPEF)
+signoff: $(FINAL_GDS) $(FINAL_SPEF) $(ROUTED_SPEF)
 	@status=0; \
 	$(MAKE) -s check-targets check-targets-negative || status=1; \
 	$(MAKE) -s scan-shift scan-shift-negative reset-x reset-x-negative || status=1; \
@@ -243,6 +290,7 @@ signoff: $(FINAL_GDS) $(FINAL_SPEF)
 	$(MAKE) -s path-tables record-tables-negative || status=1; \
 	$(MAKE) -s views check-views check-views-negative || status=1; \
 	signoff run signoff/isv.toml || status=1; \
+	$(MAKE) -s slack-match slack-match-negative || status=1; \
 	exit $$status
 
 # Picture of the routed layout

@@ -1,4 +1,5 @@
-# Insertion delay, skew and slew of the clock trees at one corner and mode
+# Insertion delay, skew and slew of the clock trees at one corner and mode,
+# on each extraction of the routed layout
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
@@ -17,7 +18,6 @@ set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 set ::env(SIGNOFF_MODE) $mode
 read_kit $corner
 read_db $::env(FLOW_INPUT)
-read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints isv_$mode.sdc]
 source $platform_dir/setRC.tcl
@@ -63,56 +63,87 @@ proc tree_of {port} {
 # Each clock
 # Insertion is the latest arrival of the rising edge at a sink, derates
 # included, and skew is the spread of those arrivals over every sink, so one
-# derate stands on both ends.
-foreach clock {clk pclk} {
-  lassign [tree_of $clock] tree sinks
-  set latest -1e9
-  set earliest 1e9
-  set latest_pin ""
-  set earliest_pin ""
-  foreach pin $sinks {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq ""} continue
-    if {$arrival > $latest} {
-      set latest $arrival
-      set latest_pin [get_full_name $pin]
-    }
-    if {$arrival < $earliest} {
-      set earliest $arrival
-      set earliest_pin [get_full_name $pin]
-    }
-  }
-  set worst_slew 0.0
-  set worst_slew_pin ""
-  foreach pin $tree {
-    foreach edge {rise fall} {
-      set slew [get_property $pin slew_max_$edge]
-      if {$slew ne "" && $slew > $worst_slew} {
-        set worst_slew $slew
-        set worst_slew_pin [get_full_name $pin]
+# derate stands on both ends. The five pins of the tree with the largest slew
+# are listed, as the trunk's design reads them.
+proc check_clocks {extraction} {
+  global corner mode insertion_limit skew_limit slew_limit
+  foreach clock {clk pclk} {
+    lassign [tree_of $clock] tree sinks
+    set latest -1e9
+    set earliest 1e9
+    set latest_pin ""
+    set earliest_pin ""
+    foreach pin $sinks {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq ""} continue
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin [get_full_name $pin]
+      }
+      if {$arrival < $earliest} {
+        set earliest $arrival
+        set earliest_pin [get_full_name $pin]
       }
     }
+    set slews {}
+    foreach pin $tree {
+      set pin_slew 0.0
+      foreach edge {rise fall} {
+        set slew [get_property $pin slew_max_$edge]
+        if {$slew ne "" && $slew > $pin_slew} {
+          set pin_slew $slew
+        }
+      }
+      lappend slews [list [get_full_name $pin] $pin_slew]
+    }
+    set slews [lsort -real -decreasing -index 1 $slews]
+    lassign [lindex $slews 0] worst_slew_pin worst_slew
+    if {$worst_slew eq ""} {
+      set worst_slew 0.0
+    }
+    set skew [expr {$latest - $earliest}]
+    puts [format "clock %s at %s in %s on the %s extraction: insertion %.1f ps, skew %.1f ps over %d sinks, slew %.1f ps over %d pins" \
+      $clock $corner $mode $extraction $latest $skew [llength $sinks] $worst_slew [llength $tree]]
+    puts "clock $clock largest slews on the $extraction extraction: [join [lmap item [lrange $slews 0 4] { format {%s %.1f} {*}$item }] {, }]"
+    if {[llength $sinks] == 0} {
+      fail "clock $clock reaches no sink on the $extraction extraction"
+    }
+    if {$worst_slew > $slew_limit} {
+      fail [format "clock %s slew %.1f ps at %s is over %.0f ps on the %s extraction" $clock $worst_slew $worst_slew_pin $slew_limit $extraction]
+    }
+    if {$clock ne "clk"} continue
+    if {$latest > $insertion_limit} {
+      fail [format "clock %s insertion %.1f ps at %s is over %.0f ps on the %s extraction" $clock $latest $latest_pin $insertion_limit $extraction]
+    }
+    if {$skew > $skew_limit} {
+      fail [format "clock %s skew %.1f ps from %s to %s is over %.0f ps on the %s extraction" $clock $skew $earliest_pin $latest_pin $skew_limit $extraction]
+    }
   }
-  set skew [expr {$latest - $earliest}]
-  puts [format "clock %s at %s in %s: insertion %.1f ps, skew %.1f ps over %d sinks, slew %.1f ps over %d pins" \
-    $clock $corner $mode $latest $skew [llength $sinks] $worst_slew [llength $tree]]
-  if {[llength $sinks] == 0} {
-    fail "clock $clock reaches no sink"
+}
+
+# Extractions
+# CHECK_SPEF pairs each extraction's name with its SPEF file: the layout
+# tool's, which prices each wire at its drawn width, and sign-off's, which is
+# OpenROAD's from the routed DEF and prices a wire of any width at the
+# minimum width's resistance. Each is read in turn and replaces the one before
+# on every net, since both hold every net of the layout. The limits hold on
+# each.
+set extractions $::env(CHECK_SPEF)
+if {[llength $extractions] == 0 || [llength $extractions] % 2} {
+  fail "CHECK_SPEF must pair each extraction's name with its SPEF file"
+  exit 1
+}
+foreach {extraction spef} $extractions {
+  if {![file readable $spef]} {
+    fail "no SPEF for the $extraction extraction at $spef"
+    continue
   }
-  if {$worst_slew > $slew_limit} {
-    fail [format "clock %s slew %.1f ps at %s is over %.0f ps" $clock $worst_slew $worst_slew_pin $slew_limit]
-  }
-  if {$clock ne "clk"} continue
-  if {$latest > $insertion_limit} {
-    fail [format "clock %s insertion %.1f ps at %s is over %.0f ps" $clock $latest $latest_pin $insertion_limit]
-  }
-  if {$skew > $skew_limit} {
-    fail [format "clock %s skew %.1f ps from %s to %s is over %.0f ps" $clock $skew $earliest_pin $latest_pin $skew_limit]
-  }
+  read_spef $spef
+  check_clocks $extraction
 }
 
 if {$failures} {
   puts "clock checks: $failures failures at $corner in $mode"
   exit 1
 }
-puts "clock checks: all passed at $corner in $mode"
+puts "clock checks: all passed at $corner in $mode on the [join [dict keys $extractions] { and }] extractions"
