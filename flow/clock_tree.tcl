@@ -277,22 +277,35 @@ set members $regrouped
 puts "clock tree: $split_gates clock gates split or rebuilt into $copies copies"
 
 # Trunk
-# Two root buffers stand at the clock pin. The north one drives, up the west
-# edge, a repeater halfway up for the southwest corner, the hub on the spine
-# above the hold row and a repeater in the northwest band. The hub stands half
-# a leg in from the edge, which keeps its wide net short enough for 60 ps at
-# the far end, and drives the spine's three repeaters. The south root drives
-# the branch through the channels of the hold row to the east band, with
-# repeaters 50 to 80 um apart, since minimum-width wire there has about
-# 25 ohm/um. Fed from the spine's first repeater, the northwest taps were the
-# latest of the tree, and two spine repeaters left the far taps at 69 ps of
-# slew.
+# Sign-off's extraction prices a wire of any width at the minimum width's
+# resistance, about 12 ohm/um on M6 and M7, so no net of the trunk may rely on
+# its width: each net runs at most about 100 um from its driver to any load,
+# and branches near its driver rather than at its far end. With one root net
+# of 200 um to the northwest repeater, the hub and the upper repeater, the
+# slew at the far end was 91 ps on that extraction.
+#
+# Three root buffers stand at the clock pin. The north root feeds the west
+# column's repeater and the southwest one. The other two each feed one
+# repeater in the first channel of the hold row, 80 um away: one drives the
+# branch along the core's bottom edge to the east band, the other rises
+# through the channel to the hub on the spine. With both on one root, their
+# inputs saw 53 ps. The hub drives the spine's three repeaters and the upper
+# one in the northwest. The spine's east repeater stands 25 um short of the
+# east band's taps and 5 um above the spine: 90 um from the farthest tap,
+# that tap saw 55 ps, and a second repeater above it for the northeast taps
+# took the hub's far inputs to 57 ps. The east band's repeater stands at the
+# band's lower west corner, 85 um from the channel: 98 um away, its input saw
+# 56 ps. It feeds the band's west taps and a second repeater in the band's
+# middle for the east ones, which had balance buffers to spare and saw 56 ps
+# at 97 um from the corner. The farthest taps are then five buffers from the
+# pin, and the west column's three.
 lassign [centre [[$block findBTerm clk] getBBox]] pin_x pin_y
 set channels {}
 foreach left [lrange $hold_boxes 0 end-1] right [lrange $hold_boxes 1 end] {
   lappend channels [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
 }
 set hold_east [lindex $hold_boxes end 1]
+set channel_x [lindex $channels 0]
 set leg 70.0
 
 # The south branch runs 3.5 um inside the core, in the gap between the first
@@ -300,21 +313,23 @@ set leg 70.0
 # wide route from the root onto minimum-width M4 for 44 um.
 set south_y [expr {$core_ly + 3.5}]
 set repeater_plan [list \
-  north root_north [expr {$pin_x + $leg / 2}] $spine_y \
   north_low root_north [expr {$pin_x + 2.0}] [expr {($core_ly + $spine_y) / 2}] \
-  spine north [expr {$pin_x + $leg}] $spine_y \
+  south_west root_north [expr {($pin_x + $channel_x) / 2}] [expr {$core_ly + 15.0}] \
+  south root_south $channel_x $south_y \
+  channel root_channel $channel_x [expr {$south_y + 2.0}] \
+  east south [expr {$hold_east + 3.0}] [expr {$core_ly + 10.0}] \
+  east_far east [expr {($hold_east + $core_ux) / 2 + 10.0}] [expr {[um $hold_top] / 2.5}] \
+  north channel $channel_x $spine_y \
+  spine north [expr {$pin_x + 0.75 * $leg}] $spine_y \
   spine_mid north [expr {$pin_x + 1.65 * $leg}] $spine_y \
-  spine_east north [expr {$pin_x + 2.3 * $leg}] $spine_y \
-  upper root_north [expr {$pin_x + $leg / 2}] [expr {($spine_y + $core_uy) / 2}] \
-  south root_south [lindex $channels 0] $south_y \
-  south_east south [lindex $channels end] $south_y \
-  east south_east [expr {$hold_east + 10.0}] [expr {[um $hold_top] / 3}]]
+  spine_east north [expr {$pin_x + 2.45 * $leg}] [expr {$spine_y + 5.0}] \
+  upper north [expr {$pin_x + $leg / 2}] [expr {($spine_y + $core_uy) / 2}]]
 
 set trunk_cells {}
 set trunk_nets [list $clock_net]
 set repeaters [dict create]
 set repeater_nets [dict create]
-foreach {name y} [list root_north [expr {$core_ly + 1.0}] root_south $south_y] {
+foreach {name y} [list root_north [expr {$core_ly + 1.0}] root_south $south_y root_channel [expr {$south_y + 2.0}]] {
   set root [place_cell clk_$name $trunk_buffer $pin_x $y]
   [$root findITerm A] connect $clock_net
   dict set repeaters $name $root
@@ -333,10 +348,13 @@ dict for {name net} $repeater_nets {
 
 # Taps
 # Each tap hangs on the nearest repeater that has room, so that no repeater
-# drives more than twice its share of the taps. The roots and the hub form
-# the backbone and feed no taps.
-set backbone {root_north root_south north}
+# drives more than twice its share of the taps. The roots, the two channel
+# repeaters and the hub form the backbone and feed no taps. The spine's east
+# repeater takes seven at most: an eighth and ninth from the east band took
+# its farthest taps to 66 ps.
+set backbone {root_north root_south root_channel south channel north}
 set capacity [expr {int(ceil(2.0 * [llength $centres] / ([dict size $repeaters] - [llength $backbone])))}]
+set capacities [dict create spine_east 7]
 set pairs {}
 set k 0
 foreach point $centres {
@@ -352,7 +370,8 @@ set feeder [dict create]
 set load [dict create]
 foreach pair [lsort -real -index 2 $pairs] {
   lassign $pair k name distance
-  if {[dict exists $feeder $k] || ([dict exists $load $name] && [dict get $load $name] >= $capacity)} continue
+  set room [expr {[dict exists $capacities $name] ? [dict get $capacities $name] : $capacity}]
+  if {[dict exists $feeder $k] || ([dict exists $load $name] && [dict get $load $name] >= $room)} continue
   dict set feeder $k $name
   dict incr load $name
 }
@@ -375,27 +394,22 @@ foreach group $members point $centres {
 }
 
 # Trunk placement and rules
-# Trunk and tap buffers are legalized once and then fixed. The backbone's
-# nets are 0.16 um wide on M6 and M7, the second width of their width table
-# (a width between the table's steps is routed at the minimum), at about a
-# fifth of the minimum width's resistance. The nets that feed taps keep the
-# minimum width at double spacing, since the wide wire has about twice the
-# capacitance, and a dozen taps on one wide net saw 80 ps of slew.
+# Trunk and tap buffers are legalized once and then fixed. Every trunk net
+# takes the minimum width at double spacing on M6 and M7 (a width between
+# the width table's steps is routed at the minimum). The next step, 0.16 um,
+# has about a fifth of the resistance by the kit's sheet resistance, but
+# sign-off's extraction prices it at the minimum width's, so it bought
+# nothing that sign-off sees, and around the supply straps near the core's
+# edge the router took the wide wire down to M4 and M5 for 10 um with 16
+# more cuts. At the minimum width the two extractions agree within 2% on
+# each trunk net.
 detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-create_ndr -name clock_trunk_wide -width {M6:M7 0.16} -spacing {M6:M7 0.072}
-create_ndr -name clock_macro -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach net $trunk_nets {
-  set rule clock_trunk
-  foreach name $backbone {
-    if {[$net getName] eq "clk_trunk_$name"} {
-      set rule clock_trunk_wide
-    }
-  }
-  assign_ndr -ndr $rule -net [$net getName]
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # Leaf trees
@@ -407,14 +421,15 @@ clock_tree_synthesis -clk_nets [concat $tap_nets pclk] -buf_list $clock_buffers 
   {*}[tool_options clock_tree_synthesis]
 
 # Macro clock pins on the register tree
-# Each SRAM clock pin gets a buffer of its own beside the nearest leaf buffer
-# of the clk tree, fed from the leaf's own input net, so the macro is clocked
-# with the registers around it. The buffer drives the wire to the pin under a
-# rule as wide as the backbone's, named apart since it is no trunk. Where the
-# pin lies more than macro_reach from the leaf, the buffer goes beside the
-# leaf's driver and takes that one's input instead, a level earlier, to make
-# up for the longer wire. Fed at the leaf, a digest macro 59 um away was the
-# latest sink of the tree at 361 ps.
+# Each SRAM clock pin gets a buffer of its own, fed from the input net of the
+# nearest leaf buffer of the clk tree, so the macro is clocked with the
+# registers around it. Where the pin lies more than macro_reach from the leaf,
+# the buffer takes the input of the leaf's driver instead, a level earlier, to
+# make up for the longer wire. Fed at the leaf, a digest macro 59 um away was
+# the latest sink of the tree at 361 ps. The buffer stands at the pin, so the
+# long wire carries only the buffer's input and the pin's 25 fF hangs on a
+# short one: driven from beside the leaf, a 58 um wire to a digest macro's
+# pin, routed on minimum-width M5, gave that pin 63 ps of slew.
 set tree_nets $tap_nets
 set leaf_buffers {}
 for {set i 0} {$i < [llength $tree_nets]} {incr i} {
@@ -434,7 +449,7 @@ for {set i 0} {$i < [llength $tree_nets]} {incr i} {
   }
 }
 set leaf_buffers [lsort -unique $leaf_buffers]
-set macro_buffer $tap_buffer
+set macro_buffer $macro_clock_buffer
 set macro_reach 30.0
 foreach iterm $macro_pins {
   set inst [$iterm getInst]
@@ -455,13 +470,12 @@ foreach iterm $macro_pins {
     set source $parent
   }
   set name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]_[[$iterm getMTerm] getName]
-  set buffer [place_cell ${name}_buffer $macro_buffer {*}[centre [$source getBBox]]]
+  set buffer [place_cell ${name}_buffer $macro_buffer $x $y]
   [$buffer findITerm A] connect [[$source findITerm A] getNet]
   set net [drive $buffer ${name}_clock]
   $iterm connect $net
-  assign_ndr -ndr clock_macro -net [$net getName]
   lassign [centre [$source getBBox]] sx sy
-  puts [format "clock tree: %s/%s fed beside %s, %.1f um from the pin" [$inst getName] [[$iterm getMTerm] getName] \
+  puts [format "clock tree: %s/%s fed from the input of %s, %.1f um from the pin" [$inst getName] [[$iterm getMTerm] getName] \
     [$source getName] [expr {abs($x - $sx) + abs($y - $sy)}]]
 }
 
@@ -472,52 +486,25 @@ foreach iterm $macro_pins {
 # until each tap's mean arrival is near the latest one of the first round.
 # The short nets between these buffers and the tap are local wiring and do
 # not take the trunk's rule.
-proc tap_sinks {net} {
-  set sinks {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {[string match BUF* $master] || ([string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK")} {
-        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-      } else {
-        lappend sinks $pin
-      }
-    }
-  }
-  return $sinks
-}
 set_propagated_clock [all_clocks]
 set target ""
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   estimate_parasitics -placement
-  set means [dict create]
-  foreach tap_net $tap_nets {
-    set arrivals {}
-    foreach pin [tap_sinks [get_nets $tap_net]] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival ne ""} {
-        lappend arrivals $arrival
-      }
-    }
-    dict set means $tap_net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  }
+  set means [tap_means $tap_nets]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   if {$target eq ""} {
     set target $latest
     set slowest [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9]
     puts "clock tree: latest taps [join [lmap {net mean} $slowest { format {%s %.1f} $net $mean }] {, }]"
+    set trunk_slews [lmap inst $trunk_cells {
+      format {%s %.1f} [$inst getName] [get_property [get_pins [$inst getName]/A] slew_max]
+    }]
+    puts "clock tree: estimated slew at trunk inputs [join [lsort -real -decreasing -index 1 $trunk_slews] {, }]"
   }
   set added 0
   dict for {tap_net mean} $means {
     if {$target - $mean < $balance_step} continue
-    set tap [[[$block findNet $tap_net] getFirstOutput] getInst]
-    set delay [insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$tap getName]/A] \
-      -buffer_name [$tap getName]_delay -net_name [$tap getName]_delayed -location [centre [$tap getBBox]]]
-    [[[$block findInst [get_full_name $delay]] findITerm Y] getNet] setNonDefaultRule NULL
+    delay_tap [[[$block findNet $tap_net] getFirstOutput] getInst] delay
     incr added
   }
   puts [format "clock tree: balance round %d, tap means %.1f to %.1f ps, %d delay buffers added" \

@@ -1,6 +1,7 @@
 # Steps that every layout stage shares
 
-source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir settings.tcl]
 
 # Tool hooks
 # The make include may name a file that adds options of the layout tool's own
@@ -92,6 +93,70 @@ proc extract_corners {corners} {
   foreach corner $corners {
     read_spef -corner $corner $::env(FLOW_OUTPUT).extracted.spef
   }
+}
+
+# Parasitics of the routed wires as sign-off extracts them
+# OpenROAD's extraction of the stage's DEF, which write_stage has written,
+# with the same rules and cut resistances as sign-off's, read for each corner
+# loaded. It prices a wire of any width at the minimum width's resistance.
+proc signoff_parasitics {corners} {
+  set spef $::env(FLOW_OUTPUT).routed.spef
+  set log $::env(FLOW_OUTPUT).routed.log
+  if {[catch {exec env EXTRACT_DEF=$::env(FLOW_OUTPUT).def EXTRACT_SPEF=$spef \
+      openroad -no_splash -exit [file join $::flow_dir extract_routed.tcl] > $log 2>@1} error]} {
+    error "extraction of $::env(FLOW_OUTPUT).def failed, see $log: $error"
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Clock taps
+# The registers and macro pins that a tap's net reaches through buffers and
+# clock gates, and the mean of their latest rising arrivals for each tap net.
+proc tap_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match BUF* $master] || ([string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK")} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+proc tap_means {tap_nets} {
+  set means [dict create]
+  foreach tap_net $tap_nets {
+    set arrivals {}
+    foreach pin [tap_sinks [get_nets $tap_net]] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    dict set means $tap_net [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+# A balance buffer in front of a tap, beside it. Its net to the tap is local
+# wiring and takes no rule of the trunk's.
+proc delay_tap {tap suffix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$tap getBBox]
+  set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  set delay [insert_buffer -buffer_cell $::balance_buffer -load_pins [get_pins [$tap getName]/A] \
+    -buffer_name [$tap getName]_$suffix -net_name [$tap getName]_${suffix}ed -location $location]
+  [[[$block findInst [get_full_name $delay]] findITerm Y] getNet] setNonDefaultRule NULL
 }
 
 # Checkpoint, with a DEF for the tools that can't read the database

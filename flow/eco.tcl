@@ -7,13 +7,32 @@ read_stage {SS FF}
 set_propagated_clock [all_clocks]
 set reports $::env(FLOW_OUTPUT)
 
+# Slew at each clock gate's registers, the worst of the corners loaded
+proc gate_slews {} {
+  set slews [dict create]
+  foreach cell [get_cells -quiet -filter "ref_name =~ ICGx1_*"] {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+        -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    dict set slews $cell $worst
+  }
+  return $slews
+}
+
 # Extracted wires
-# Port budgets count from the mean arrival on the extracted wires, so the
+# The clock gates' slews are read on both extractions of the routed wires:
+# the layout tool's first, then sign-off's, on which the repair works. Port
+# budgets count from the mean arrival on the extracted wires, so the
 # constraints are read again once they are known.
+extract_corners {SS FF}
+set layout_gate_slews [gate_slews]
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 read_sdc $::env(FLOW_SDC)
+set signoff_gate_slews [gate_slews]
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -27,18 +46,50 @@ report_check_types -max_slew -max_capacitance -violators > $reports.limits_befor
 remove_fillers
 global_route -start_incremental
 
+# Tap balance on sign-off's extraction
+# The tree stage balances the taps on wires estimated from placement. On the
+# routed trunk, whose longer paths carry more cuts and detours than the
+# estimate, the west column's taps, three buffers from the pin, came out 30
+# to 40 ps earlier than the spine's, and the skew at SS reached 77 ps. Each
+# tap whose registers' mean arrival is eco_balance_gap or more earlier than
+# the latest tap's gets one more balance buffer, round by round. The gap is
+# a routed balance buffer's longest delay and a little more, since the new
+# buffers are timed here without wires: with the tree stage's 18 ps, the
+# routed buffers came out at 19 to 34 ps and took the latest tap 10 ps past
+# where it had been.
+set tap_nets [lmap net [get_nets clk_leaf_*] { get_full_name $net }]
+set tap_nets [lsearch -all -inline -regexp $tap_nets {^clk_leaf_[0-9]+$}]
+for {set round 1} {$round <= 3} {incr round} {
+  set means [tap_means $tap_nets]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  dict for {tap_net mean} $means {
+    if {$latest - $mean < $eco_balance_gap} continue
+    set tap [[[[ord::get_db_block] findNet $tap_net] getFirstOutput] getInst]
+    set feed [[$tap findITerm A] getNet]
+    set held [$feed isDoNotTouch]
+    $feed setDoNotTouch 0
+    delay_tap $tap eco_delay
+    $feed setDoNotTouch $held
+    incr added
+  }
+  puts [format "eco: balance round %d, tap means %.1f to %.1f ps, %d delay buffers added" \
+    $round [tcl::mathfunc::min {*}[dict values $means]] $latest $added]
+  if {$added == 0} break
+}
+
 # Clock gates near the slew limit
 # Every clock gate is an ICGx1, the only one that synthesis uses. Where the
-# extracted slew at a gate's registers exceeds the tree's margin at the slow
-# corner, the gate takes the ICGx2 of its threshold, which has the same pins.
+# slew at a gate's registers exceeds the tree's margin at the slow corner on
+# either extraction, the gate takes the ICGx2 of its threshold, which has the
+# same pins. The layout tool's extraction read up to 4 ps more than sign-off's
+# at some gates' registers.
 set upsized 0
-foreach cell [get_cells -quiet -filter "ref_name =~ ICGx1_*"] {
-  set worst 0.0
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
-      -filter "direction == input"] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
+dict for {cell slew} $signoff_gate_slews {
+  if {[dict exists $layout_gate_slews $cell]} {
+    set slew [expr {max($slew, [dict get $layout_gate_slews $cell])}]
   }
-  if {$worst > $clock_gate_slew} {
+  if {$slew > $clock_gate_slew} {
     replace_cell $cell [string map {ICGx1_ ICGx2_} [get_property $cell ref_name]]
     incr upsized
   }
@@ -55,8 +106,31 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# Reports
-extract_corners {SS FF}
-report_stage
-
 write_stage
+
+# Limits on sign-off's extraction
+# A repair buffer can end up far from what it drives once placed and routed:
+# in R5's first build one such net gave 128 ps of slew at SS, over the 100 ps
+# limit. The routed wires are extracted as sign-off does, and where a slew or
+# capacitance limit is broken the design is repaired and routed once more.
+signoff_parasitics {SS FF}
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $misses pins over their slew or capacitance limits on the routed wires"
+if {$misses} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 10
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports.drc_again.rpt -verbose 1
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  write_stage
+  signoff_parasitics {SS FF}
+  puts "eco: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] pins over their limits after the second repair"
+}
+
+# Reports
+# On sign-off's extraction of the routed DEF.
+report_stage

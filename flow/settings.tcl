@@ -70,23 +70,33 @@ set scan_chains {clk {0 14} pclk {15 15}}
 
 # Clock tree
 # The trunk and the upper levels of the tree route on M6 and M7, the layers
-# with the lowest resistance below the mesh. Trunk cells are the strongest LVT
-# buffers, and the leaf levels use the middle sizes of the same threshold. A
-# clock gate drives at most 8 registers within 12 um, and a balance buffer in
-# front of a tap adds about 20 ps.
+# with the lowest resistance below the mesh. The clock's buffers are SLVT:
+# the strongest for the trunk, the taps and the SRAMs' clock pins, and the
+# middle sizes for the leaf levels, which the tree builder aims at 40 ps of
+# slew (at 45 ps, with smaller taps, the leaf buffers under one tap read
+# 54 ps once routed). Against LVT they take about 6 ps less a trunk stage at
+# SS and about a sixth less at each leaf level, which pays for the fifth
+# buffer that the trunk's shorter nets need to the farthest taps, and costs a
+# few hundred cells of SLVT. A clock gate drives at most 8 registers within
+# 12 um, and the ECO upsizes one whose registers see more than 50 ps. A
+# balance buffer in front of a tap adds 20 to 27 ps, and a tap gets one while
+# its registers are 18 ps or more earlier than the latest tap's: with 25 ps a
+# tap may stay 25 ps early, and with 12 ps a buffer took a tap 15 ps past the
+# latest.
 set trunk_layers M6-M7
-set trunk_buffer BUFx24_ASAP7_75t_L
-set tap_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set tap_buffer BUFx24_ASAP7_75t_SL
+set macro_clock_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_taps 36
-set clock_slew_aim 45
+set clock_slew_aim 40
 set clock_skew_aim 50
 set gate_span 12.0
 set gate_fanout 8
 set balance_buffer BUFx2_ASAP7_75t_L
-set balance_step 25
+set balance_step 18
 set balance_rounds 10
-set clock_gate_slew 55
+set clock_gate_slew 50
 
 # Routing
 # Signals stay on M1 to M7, and M1 holds the cell pins and rails, so routes
@@ -102,8 +112,13 @@ set supply_layers {M8 M9}
 set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 
 # ECO
-# Hold is repaired to 10 ps of slack on the extracted wires.
-set hold_margin 10
+# A tap whose registers are 36 ps or more earlier than the latest tap's on
+# sign-off's extraction gets another balance buffer.
+set eco_balance_gap 36
+# Hold is repaired to 13 ps of slack on sign-off's extraction of the routed
+# wires, with both corners loaded. With 10 ps, R4 came out of sign-off at
+# +11.4 ps, and a faster tree shifts the hold paths' balance.
+set hold_margin 13
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
