@@ -215,10 +215,20 @@ ROUTE_LOG := $(GROUTE_DIR)/$(TOP).log
 SIGNOFF_OUT := build/signoff/isv
 .PHONY: path-tables congestion-table record-tables-negative slack-match slack-match-negative
 
-# Paths at $(1) corner for $(2) setup or hold
+# Paths at $(1) corner for $(2) setup or hold. A routed layout's paths are
+# timed by OpenROAD from its DEF, as sign-off times them: on the same
+# parasitics the layout tool's timer read setup up to 10.5 ps below sign-off
+# (hold alike). Other layouts are timed by the layout tool from DB.
 define path_table
-	CHECK_CORNER=$(1) CHECK_MODE=func CHECK_SPEF=$(SPEF) PATH_CHECK=$(2) PATH_COUNT=$(PATH_COUNT) PATH_ESTIMATE=$(ESTIMATE) \
-	  $(call run_layout,scripts/path_table.tcl,$(DB),$(OUT)/paths_$(1)_$(2))
+	@if [ "$(SPEF)" != "" ]; then \
+	  CHECK_CORNER=$(1) CHECK_MODE=func CHECK_SPEF=$(SPEF) PATH_CHECK=$(2) PATH_COUNT=$(PATH_COUNT) THREADS=$(THREADS) \
+	  FLOW_INPUT=$(basename $(DB)).def FLOW_OUTPUT=$(OUT)/paths_$(1)_$(2) \
+	  openroad -no_splash -exit scripts/path_table.tcl > $(OUT)/paths_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(OUT)/paths_$(1)_$(2).log; exit 1; }; \
+	else \
+	  CHECK_CORNER=$(1) CHECK_MODE=func PATH_CHECK=$(2) PATH_COUNT=$(PATH_COUNT) PATH_ESTIMATE=$(ESTIMATE) \
+	  $(call run_layout,scripts/path_table.tcl,$(DB),$(OUT)/paths_$(1)_$(2)); \
+	fi
 	@cat $(OUT)/paths_$(1)_$(2).txt
 endef
 

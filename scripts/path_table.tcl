@@ -47,7 +47,11 @@ set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 set ::env(SIGNOFF_MODE) $mode
 read_kit $corner
-read_db $database
+if {[file extension $database] eq ".def"} {
+  read_def $database
+} else {
+  read_db $database
+}
 source $platform_dir/setRC.tcl
 if {$spef ne ""} {
   read_spef $spef
@@ -75,6 +79,11 @@ foreach net [$block getNets] {
   }
 }
 read_sdc $sdc
+# A load set after the parasitics are read is timed wrongly until they are
+# read again.
+if {$spef ne ""} {
+  read_spef $spef
+}
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
   set clocks "propagated clocks"
@@ -93,7 +102,7 @@ if {![llength $ends]} {
 }
 set ranked {}
 foreach end $ends {
-  lappend ranked [list [$end slack] $end]
+  lappend ranked [list [$end slack] $end [$end pin]]
 }
 set ranked [lsort -real -index 0 $ranked]
 
@@ -116,12 +125,38 @@ proc net_length {pin} {
   set db_net [sta::sta_to_db_net $net]
   set wire [$db_net getWire]
   set per_micron [[ord::get_db_block] getDbUnitsPerMicron]
-  if {$wire ne "NULL"} {
-    return [list [expr {double([$wire getLength]) / $per_micron}] 1]
+  # OpenROAD's Tcl gives the wire's length as a pointer, not a number: the
+  # half-perimeter stands in there.
+  if {$wire ne "NULL" && [string is double -strict [set wire_length [$wire getLength]]]} {
+    return [list [expr {double($wire_length) / $per_micron}] 1]
   }
   set box [$db_net getTermBBox]
   set span [expr {[$box dx] + [$box dy]}]
   list [expr {double($span) / $per_micron}] 0
+}
+
+# The pins of a path from its start, each with its arrival. The layout
+# tool's timer lists the points of a path; OpenSTA reports them as JSON, and
+# each report frees the paths found before, so only the end pins are kept.
+set path_reports [expr {[catch {[lindex $ranked 0 1] points}] ? "json" : ""}]
+proc path_points {end end_pin path_delay} {
+  if {$::path_reports eq ""} {
+    return [lmap point [$end points] { list [$point pin] [$point arrival] }]
+  }
+  package require json
+  set file $::env(FLOW_OUTPUT).path.json
+  report_checks -path_delay $path_delay -to $end_pin -format json > $file
+  set channel [open $file]
+  set report [json::json2dict [read $channel]]
+  close $channel
+  set check [lindex [dict get $report checks] 0]
+  set points {}
+  foreach point [dict get $check source_path] {
+    set name [dict get $point pin]
+    set pin [expr {[dict get $point instance] eq "" ? [sta::get_port_pin [get_ports $name]] : [get_pins $name]}]
+    lappend points [list $pin [dict get $point arrival]]
+  }
+  return $points
 }
 
 # Stages, net delay and wire
@@ -133,24 +168,24 @@ set seen {}
 set routed_nets 0
 set estimated_nets 0
 foreach item $ranked {
-  lassign $item slack end
-  set end_pin [$end pin]
+  lassign $item slack end end_pin
   set end_name [get_full_name $end_pin]
   if {[dict exists $seen $end_name]} continue
   dict set seen $end_name 1
 
-  set points [$end points]
-  set start_pin [[lindex $points 0] pin]
+  set points [path_points $end $end_pin $path_delay]
+  set start_pin [lindex $points 0 0]
   set stages 0
   set net_delay 0.0
   set length 0.0
   set nets {}
   set previous ""
+  set previous_arrival 0.0
   foreach point $points {
-    set pin [$point pin]
-    if {$previous ne "" && [$pin is_load] && [[$previous pin] is_driver]} {
-      set net_delay [expr {$net_delay + [$point arrival] - [$previous arrival]}]
-      set net_pin [expr {[$pin is_top_level_port] ? [$previous pin] : $pin}]
+    lassign $point pin arrival
+    if {$previous ne "" && [$pin is_load] && [$previous is_driver]} {
+      set net_delay [expr {$net_delay + $arrival - $previous_arrival}]
+      set net_pin [expr {[$pin is_top_level_port] ? $previous : $pin}]
       set net [$net_pin net]
       if {$net ne "NULL" && $net ne "" && [get_full_name $net] ni $nets} {
         lappend nets [get_full_name $net]
@@ -165,7 +200,8 @@ foreach item $ranked {
     } elseif {$previous ne "" && [$pin is_driver] && ![$pin is_top_level_port]} {
       incr stages
     }
-    set previous $point
+    set previous $pin
+    set previous_arrival $arrival
   }
   lappend rows [list \
     [format %+.1f [expr {$slack * 1e12}]] \
