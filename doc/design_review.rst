@@ -189,3 +189,38 @@ later, with how the specification avoids it and the run that covers it.
      - low
      - None yet. The entry costs about 40 flops and changes no behaviour.
      - mutant 96 of the sign-off run R2 survives for this reason
+   * - L1
+     - Found on release 1.0's layout. The clock check read only the layout
+       tool's extraction, which prices the 0.16 um trunk backbone at its
+       width, and passed with 58.9 ps of slew at SS. On sign-off's extraction
+       of the same layout, which prices every width at the minimum width's
+       resistance, the north root's 200 um net gave the northwest repeater's
+       input 91.1 ps and the hub's 88.0 ps, and the insertion read 349.6 ps.
+     - high
+     - The clock check reads both extractions and fails where either is over
+       (a trunk priced four times too high must fail). The trunk was planned
+       again for minimum-width pricing: no net runs more than about 100 um
+       from its driver, three roots, SLVT trunk and tap buffers, the whole
+       trunk at the minimum width, and the ECO balances the early taps on
+       sign-off's extraction (run record R5, which also compares both
+       extractions with a hand calculation).
+     - ``make check-targets`` and ``check-targets-negative``; run R5
+   * - L2
+     - Found on release 1.0's record. The worst paths in the run record came
+       from the layout tool's extraction: the worst setup path read +25.9 ps
+       there and +38.5 ps at sign-off, and others differed by up to 19.7 ps.
+     - medium
+     - ``make path-tables`` and the ECO's closing report read sign-off's
+       extraction of the routed DEF; ``make slack-match`` holds the record's
+       ten setup and ten hold paths to sign-off's own slack within 1 ps (a
+       record 2 ps off must fail), in ``make signoff``.
+     - ``make slack-match`` and ``slack-match-negative``; run R5
+   * - L3
+     - Found on release 1.0. The DRC deck reads a fifth of the die's 391
+       windows a run; the five seeds of the release read 232, and 159 windows
+       had never been checked.
+     - medium
+     - The deck ran with further seeds, each with its own output folder,
+       until every window had been read; ``scripts/drc_windows.py`` places
+       each window read on the die's grid and gives the union.
+     - run R5, section DRC on every window
