@@ -772,26 +772,34 @@ M1 to M7, and M8 and M9 carry power.
 Clock tree
 ----------
 
-``clk`` enters at the southwest corner, where two root buffers stand. The
-north root drives a backbone up the west edge to a repeater halfway up for
-the southwest corner, a hub on the spine above the hold row and a repeater in
-the northwest band. The hub stands 35 um in from the west edge and drives
-three repeaters along the spine. The south
-root drives a branch 3.5 um inside the south edge, in the gap between the
-first M6 straps of the supply grid, through the hold row's channels to the
-east band. The repeaters feed the taps, and the tree builder makes the leaf
-clusters below each tap. The SRAM clock pins hang on the register tree, so
-the macros see the same insertion delay as the registers around them.
-``pclk`` enters on the north edge beside the APB pins and has its own small
-tree.
+``clk`` enters at the southwest corner, where three root buffers stand.
+Sign-off's extraction prices a wire of any width at the minimum width's
+resistance, about 12 ohm/um on M6 and M7, where the kit's sheet resistance
+gives a 0.16 um wire a fifth of that (run record R5 compares both
+extractions with a hand calculation). The trunk is therefore planned at the
+minimum width: no net runs more than about 100 um from its driver, and each
+branches near its driver rather than at its far end.
 
-The trunk routes on M6 and M7 under non-default rules. The backbone nets, the
-roots' and the hub's, drive only repeaters and are 0.16 um wide, the second
-width of those layers' width table, at about a fifth of the minimum width's
-resistance. The nets of the repeaters that feed taps keep the minimum width at
-double spacing. The wide wire has about twice the capacitance per um (0.30
-against 0.16 fF/um extracted), and with a dozen taps on one wide net the slew
-at the far taps reached 80 ps.
+The north root drives the west column's repeater halfway up and a southwest
+repeater. The other two roots each drive one repeater in the hold row's
+first channel, 80 um east. One of these drives the branch along the south
+edge, 3.5 um inside the core in the gap between the first M6 straps of the
+supply grid, to the east band's repeater at the band's lower west corner,
+which feeds the band's west taps and a second repeater in the band's middle
+for its east taps. The other rises through the channel to the hub on the
+spine, which drives the spine's three repeaters and the northwest one. The
+repeaters feed the taps, and the tree builder makes the leaf clusters below
+each tap. The farthest taps are five buffers from the pin, the east band's
+four and the west column's three. The SRAM clock pins hang on the register
+tree, so the macros see the same insertion delay as the registers around
+them; each SRAM's clock buffer stands at its pin, since an SRAM's clock pin
+takes 25 fF. ``pclk`` enters on the north edge beside the APB pins and has
+its own small tree.
+
+The trunk routes on M6 and M7 at the minimum width and double spacing, where
+the layout tool's extraction and sign-off's agree within 3 ps on insertion
+and skew at every corner (run R5). The trunk, tap and SRAM clock buffers are
+SLVT BUFx24, and the leaf levels SLVT buffers aimed at 40 ps of slew.
 
 =================================  ==========================================
 Target                             Value
@@ -802,42 +810,39 @@ slew at every pin of the tree      at most 60 ps
 trunk wire on M6 and M7            at least 95%
 =================================  ==========================================
 
-The tree is built to meet the slew limit at the slow corner, and the slew is
-measured at every pin of the tree at each corner and mode.
+The tree is built to meet the slew limit at the slow corner, and the
+project's clock check measures insertion, skew and slew at every pin of the
+tree at each corner and mode on both extractions of the routed wires.
 
-Each tap whose registers are early gets small delay buffers in front of it
-until its mean arrival is near the latest tap's. Clock gates are ICGx1 cells
-from synthesis, split so that each drives at most 8 registers within 12 um.
-The ECO stage times the routed tree at each corner and gives a gate whose
-registers see more than 55 ps of slew at the slow corner the ICGx2 of its
-threshold.
+Each tap whose registers are 18 ps or more early gets a small delay buffer
+in front of it, round by round, until its mean arrival is near the latest
+tap's, on wires estimated from placement. The ECO then gives another to each
+tap that is still 36 ps or more early on sign-off's extraction of the routed
+wires. Clock gates are ICGx1 cells from synthesis, split so that each drives
+at most 8 registers within 12 um, and the ECO gives a gate whose registers
+see more than 50 ps of slew at the slow corner, on either extraction, the
+ICGx2 of its threshold.
 
 The farthest sinks sit in the northeast corner, about 223 + 159 = 382 um of
-wire from the pin. The trunk covers about 275 um of that (90 um north to the
-spine and 185 um east along it), and the leaf levels the last 80 um. We split
-the insertion budget by level as follows.
+wire from the pin. The trunk covers about 300 um of that, and the leaf
+levels the rest. The insertion splits by level as follows at the slow
+corner, on sign-off's extraction (run R5).
 
-==============  ===================================  ============  ==========
-Level           Wire and cells                       Per stage     Budget
-==============  ===================================  ============  ==========
-trunk           275 um on M6 and M7, a root buffer,  58 ps         170 ps
-                the hub and a repeater
-leaf levels     80 um on M2 to M5, three levels of   43 ps         130 ps
-                tap, cluster and leaf buffers
-total                                                              300 ps
-==============  ===================================  ============  ==========
+==============  ====================================  ============  ==========
+Level           Wire and cells                        Per stage     Measured
+==============  ====================================  ============  ==========
+trunk           about 300 um on M6 and M7 at the      31 to 37 ps,  about 240
+                minimum width: the root, the channel  and 12 to 17  ps to the
+                repeater, the hub, the spine's east   ps of wire    taps'
+                repeater and the tap                  between       outputs
+leaf levels     on M2 to M5: the tree builder's       about 30 ps   about 95 ps
+                buffers and the clock gates
+total                                                               333.8 ps
+==============  ====================================  ============  ==========
 
-In the slow-corner library a BUFx16f driving 18 fF (92 um of M6 and the next
-buffer's input) takes 42 ps, or 46 ps with the 1.10 derate. Three such stages
-give 174 ps, with a slew under 40 ps at each repeater. This needs wire of
-about the platform's M6 resistance (11.9 ohm/um). The extracted wire at the
-minimum width has about 25 ohm/um, and a trunk built at that width (run R2)
-needed a repeater every 50 to 75 um, five stages to the far taps, and reached
-399 ps. The wide backbone carries the 100 um up the west edge and the 125 um
-along the spine in one stage each. The leaf levels use smaller buffers
-on 12 to 15 fF, at about 40 ps each or 43 ps derated, over short wires. The
-300 ps total leaves 50 ps under the target for the balancing that the tree
-builder adds.
+A trunk stage's BUFx24 takes about 6 ps less in SLVT than in LVT at SS, which
+pays for the fifth stage that the shorter nets need. The skew over every
+sink at SS is 57.9 ps on sign-off's extraction (run R5).
 
 Power grid
 ----------
@@ -953,12 +958,9 @@ Known risks
 * The window-advance loop in stage T must close in one cycle under the aging
   derate, with the forwarding mux in it.
 * The insertion delay from the corner clock pin is tight with 60 ps slews
-  and the trunk held to M6 and M7. The estimate leaves 50 ps, and run R4 met
-  the target with 15.7 ps to spare. That figure rests on the layout tool's
-  extraction, which prices the 0.16 um backbone at its width. Sign-off's
-  extraction gives that wire about 2.6 times the resistance, and on its
-  parasitics the tree would be later and slower at the northwest repeater
-  (run R4).
+  and the trunk held to M6 and M7. Run R5 meets the target with 16.2 ps to
+  spare on the worse of the two extractions of the routed wires, and the
+  slew limit with 7.4 ps.
 * The two 512-bit buses to and from the hold macros and the in-order bus from
   stage T to the merge cross the core and may crowd the routing around the
   hold row.

@@ -15,6 +15,7 @@ R2   1f43009  GDS, full sign-off  +25.8     0         +4.5       0         0    
 R3a  4a7da14  global routing      -122.4    -1012.1              27,603         21,964      default draw spreads the CRC; stopped
 R3   4c6dea1  GDS, full sign-off  +51.8     0         +7.6       0         0    23,126      take-over rule; wide clock backbone
 R4   81893dd  GDS, full sign-off  +38.5     0         +11.4      0         0    23,081      plan from the data flow; default draw
+R5   0007eb4  GDS, full sign-off  +79.5     0         +13.2      0         0    23,297      trunk for sign-off's extraction
 ===  =======  ==================  ========  ========  =========  ========  ===  ==========  ======================================
 
 From R1 on, slack is sign-off's, with extracted parasitics and propagated
@@ -29,8 +30,10 @@ first global route.
 Records: ``p1_first_synthesis.rst``, ``p2_resend_entries.rst``,
 ``r1_first_signoff.rst``, ``r2_supply_mesh.rst``, ``r3_takeover_trunk.rst``
 (R3a and R3), ``r4_placement_clock.rst`` (R4, with the placement trials T0
-to T8 on three draws each and the clock tree's trials). ``signoff.csv`` holds
-the figures of R4 that the sign-off command compares later runs with.
+to T8 on three draws each and the clock tree's trials),
+``r5_clock_extraction.rst`` (R5, with the comparison of the two extractions
+with a hand calculation, the clock trials A1 to A7 and the DRC windows read).
+``signoff.csv`` holds the figures of R5 that the sign-off command compares
+later runs with; ``signoff run signoff/isv.toml --record`` wrote it.
 ``release_1.0.rst`` records the release of R4's layout as 1.0 (commit
-d28a3c0). ``signoff run signoff/isv.toml --record``
-wrote it.
+d28a3c0), ``release_1.1.rst`` that of R5's as 1.1.
