@@ -220,7 +220,10 @@ later, with how the specification avoids it and the run that covers it.
        windows a run; the five seeds of the release read 232, and 159 windows
        had never been checked.
      - medium
-     - The deck ran with further seeds, each with its own output folder,
-       until every window had been read; ``scripts/drc_windows.py`` places
-       each window read on the die's grid and gives the union.
+     - The deck ran with eight further seeds, each with its own output
+       folder, partly chosen from sampled draws; ``scripts/drc_windows.py``
+       places each window read on the die's grid and gives the union. On
+       release 1.1's layout 299 windows have been read with no violation.
+       The other 92 stay open: the draw rarely picks windows over the SRAMs,
+       where 58 of them lie more than half.
      - run R5, section DRC on every window

@@ -179,9 +179,9 @@ Power on the bench's workload, per instance:
 ======  ============  ============  ==========
 Corner  Total         Macros        Source
 ======  ============  ============  ==========
-SS      79.0 mW       51.2 mW       run R4
+SS      80.9 mW       51.2 mW       run R5
 TT      85.7 mW       51.2 mW       run R5
-FF      94.9 mW       51.2 mW       run R4
+FF      96.5 mW       51.2 mW       run R5
 ======  ============  ============  ==========
 
 At 0.70 V the typical figure is about 122 mA per instance. The models give
@@ -382,9 +382,9 @@ These points are open, and each one bears on the chip:
   of the block should be checked in flat timing with the netlist and the
   SPEF.
 * The sign-off's DRC deck samples 79 of the die's 391 windows a run. On
-  release 1.1's layout it has run with three seeds on 184 windows and found
-  no violation (run record R5). The other windows have not been checked
-  against the deck.
+  release 1.1's layout it has run with nine seeds on 299 windows and found
+  no violation (run record R5). The other 92, most of them over the SRAMs,
+  have not been checked against the deck.
 * The sign-off's RTL-to-layout comparison rests on 20,000 random cycles for
   95 of its 57,818 compare points, the CRC outputs (run R5). The project's own
   equivalence check proves the routed netlist equal to the RTL in full.

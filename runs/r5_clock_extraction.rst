@@ -267,7 +267,8 @@ gives the union.
 To choose seeds, 27 seeds (102 to 128) were started and stopped once
 their windows were cut, before the deck ran; a seed draws the same windows
 each time (seed 117's cut windows are those its full run read). The seeds
-run in full were then taken greedily by the windows they add.
+run in full were then taken greedily by the windows they add, and, once
+the sampled seeds had little left to add, two that had not been sampled.
 
 ========  =======  ======  ====  ==============================================
 Seed      Windows  New     DRC   Markers in rules that stock blocks break too
@@ -276,16 +277,37 @@ Seed      Windows  New     DRC   Markers in rules that stock blocks break too
 default   79       79      PASS  70,384 in 16 rules (the record run)
 117       79       63      PASS  72,484 in 16 rules
 109       79       42      PASS  72,826 in 12 rules
+113       79       38      PASS  74,365 in 16 rules
+119       79       25      PASS  73,162 in 13 rules
+126       79       20      PASS  74,040 in 15 rules
+108       79       16      PASS  73,956 in 14 rules
+201       79       9       PASS  74,210 in 16 rules
+202       79       7       PASS  73,352 in 15 rules
 ========  =======  ======  ====  ==============================================
 
-Three runs read 184 distinct windows of 391, with no violation of a judged
-rule. The other 207 had not been read when this record was written. Seed
-117's run took about 160 core-minutes and seed 109's about 80, beside the
-other runs. Of the 391 windows, 48 are drawn neither by these three runs nor
-by any of the 27 sampled seeds, and each further seed adds fewer new ones:
-all 27 sampled seeds, run in full, would bring the count to 343. Windows over
-the SRAMs and along the die's edges were among those drawn, so nothing in
-the draw keeps a window out; the ones not read were not drawn.
+Nine runs read 299 distinct windows of 391, with no violation of a judged
+rule. ``python3 scripts/drc_windows.py 227.448 163.62 default=... 117=...``
+on the runs' ``drc`` folders gives each run's windows (column and row from
+the lower left) and these unread 92::
+
+  0,16 2,4 3,9 4,7 4,9 4,16 5,0 6,3 6,4 7,1 7,2 7,3 7,4 7,5 7,6 7,8 8,5 8,7
+  9,6 9,7 9,16 10,0 10,1 10,2 10,4 10,5 10,6 10,7 10,8 11,5 11,8 12,0 12,1
+  12,2 12,4 12,5 12,6 12,7 12,8 12,12 12,14 12,15 12,16 13,3 13,4 13,7 13,12
+  13,13 13,16 14,3 14,6 14,7 14,16 15,0 15,4 15,5 15,6 15,7 15,8 15,13 15,14
+  15,15 15,16 16,3 16,14 16,15 16,16 17,14 17,15 17,16 18,5 18,12 18,14
+  18,15 18,16 19,2 19,14 19,15 19,16 20,0 20,13 20,14 20,16 21,8 21,9 21,13
+  21,14 21,15 21,16 22,7 22,10 22,14
+
+The draw is not uniform. It favours windows with cells in them: of the 92
+unread windows, 58 lie more than half over an SRAM (28 wholly), against 32
+of the 299 read (9 wholly), and over the hold and digest rows the SRAMs are
+black boxes with only the routing and the supply straps above them for the
+deck to check. The last seeds therefore added few windows: 9 and 7 for two
+seeds that had not been sampled, where a uniform draw would have given
+about 20. No window is out of reach, since windows wholly over an SRAM were
+drawn too, but reading the last 92 this way needs many more runs, at 80 to
+160 core-minutes each on this machine, beside the other work of this
+release. They stay open.
 
 Before and after
 ----------------
@@ -310,7 +332,7 @@ Trunk on M6 and M7                          96.5% of 1,481   97.1% of 1,684
 SLVT share                                  4.9%             6.7%
 Static IR drop, VDD / VSS                   1.33% / 1.24%    1.34% / 1.33%
 Power, TT, bench workload                   84.7 mW          85.7 mW
-Power, SS / FF                              79.0 / 94.9 mW   not yet run
+Power, SS / FF                              79.0 / 94.9 mW   80.9 / 96.5 mW
 Cells routed                                89,902           90,122
 Cell area (sign-off)                        14,092 um2       14,106 um2
 Signal wire                                 652,431 um       641,300 um

@@ -12,12 +12,13 @@ macros.
 
 ![Routed layout of run R5, with cell density](doc/layout.png)
 
-Release 1.1 is the layout of run R5: its clock tree meets its limits on both
-extractions of the routed wires, and the run records are timed on sign-off's
-extraction and match its slack. Its release commit and the verdicts of `make
-signoff` and `signoff run signoff/isv.toml --release` from a fresh clone of it
-are recorded in the commit that follows it, in runs/release_1.1.rst. Release
-1.0, the layout of run R4, stays buildable from commit d28a3c0
+Release 1.1 is commit c009147, the layout of run R5: its clock tree meets its
+limits on both extractions of the routed wires, and the run records are timed
+on sign-off's extraction and match its slack. From a fresh clone of it, beside
+the locked files, `make signoff` and `signoff run signoff/isv.toml --release`
+both gave SIGNOFF PASS (30 checks passed each, the lock check among them), and the views were built and checked in
+the same run ([runs/release_1.1.rst](runs/release_1.1.rst)). Release 1.0, the
+layout of run R4, stays buildable from commit d28a3c0
 ([runs/release_1.0.rst](runs/release_1.0.rst)).
 
 ## Targets and results
@@ -66,12 +67,12 @@ times what the kit's sheet resistance gives a 0.16 um wire (run record R5).
 
 ## What is closed and what is open
 
-The design is signed off on the layout of run R5, for release 1.1. The
-sign-off command gives SIGNOFF PASS on it with `--record` on commit 1ef7b23
-(29 checks passed; the lock check, the die-area goal and the committed hand-off
-views held to the rebuilt ones included), which wrote runs/signoff.csv. The
-verdicts from a fresh clone of the release commit follow in
-runs/release_1.1.rst. The project's own target checks (the clock on both
+The design is signed off and released as 1.1. The sign-off command gives
+SIGNOFF PASS on the layout of run R5: with `--record` on commit 1ef7b23, which
+wrote runs/signoff.csv, and from a fresh clone of the release commit c009147
+in `make signoff` and with `--release` (30 checks passed each, the lock check among them), including the lock
+check, the die-area goal and the committed hand-off views held to the rebuilt
+ones. The project's own target checks (the clock on both
 extractions), the scan shift and reset checks, the routed netlist's
 equivalence, the record tables' match with sign-off's slack and the views'
 checks pass on it, each also failing on its bad input, so nothing stands in
@@ -86,11 +87,12 @@ paths are timed as sign-off times them and match its slack.
 These points are open or weak, and none of them is hidden by a waiver:
 
 - The DRC deck samples 79 of the die's 391 windows a run. Release 1.1's
-  layout has been read on 184 windows by three seeds (the default, 117 and
-  109), with no violation; the other 207 have not been read. A seed's run
-  took 80 to 160 core-minutes on this machine, and a random draw repeats
-  windows already read: all 27 seeds whose draws were sampled would bring
-  the count to 343 only (run record R5, section DRC on every window).
+  layout has been read on 299 windows by nine seeds, with no violation; the
+  other 92 have not been read. The draw favours windows with cells in them,
+  and 58 of the 92 lie more than half over an SRAM, a black box with only
+  routing and straps above it; the last two seeds added 9 and 7 windows,
+  at 80 to 160 core-minutes a run (run record R5, section DRC on every
+  window).
 - The layout tool's timer reads setup up to 10.5 ps below sign-off's on the
   same parasitics (multi-input AO cells). The flow's repairs use it, which
   errs on the safe side; the record tables are timed by OpenROAD.
