@@ -106,10 +106,10 @@ $(eval $(call layout_stage,droute,$(DROUTE_DIR),flow/detail_route.tcl,$(GROUTE_D
 $(eval $(call layout_stage,fill,$(FILL_DIR),flow/fill.tcl,$(DROUTE_DIR)))
 # ECO
 # The ECO repairs on the parasitics that OpenROAD extracts from the routed
-# DEF, as sign-off does. The layout tool's own extraction prices the wide
-# clock backbone at its width, about a third of the resistance that this one
-# gives it, and hold across the trunk's branches then looked up to 17 ps
-# better than sign-off found it.
+# DEF, as sign-off does. The layout tool's own extraction prices wide wire at
+# its width: on R4's wide clock backbone it gave about a third of the
+# resistance that this one gives, and hold across the trunk's branches then
+# looked up to 17 ps better than sign-off found it.
 define routed_spef
 $(1)/$(TOP).routed.spef: $(1)/$(TOP).odb flow/extract_routed.tcl flow/common.tcl flow/settings.tcl
 	EXTRACT_DEF=$(1)/$(TOP).def EXTRACT_SPEF=$$@ openroad -no_splash -exit flow/extract_routed.tcl \
@@ -218,7 +218,7 @@ SIGNOFF_OUT := build/signoff/isv
 # Paths at $(1) corner for $(2) setup or hold. A routed layout's paths are
 # timed by OpenROAD from its DEF, as sign-off times them: on the same
 # parasitics the layout tool's timer read setup up to 10.5 ps below sign-off
-# (hold alike). Other layouts are timed by the layout tool from DB.
+# (hold agreed). Other layouts are timed by the layout tool from DB.
 define path_table
 	@if [ "$(SPEF)" != "" ]; then \
 	  CHECK_CORNER=$(1) CHECK_MODE=func CHECK_SPEF=$(SPEF) PATH_CHECK=$(2) PATH_COUNT=$(PATH_COUNT) THREADS=$(THREADS) \
