@@ -38,13 +38,32 @@ report_tns
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $reports.limits_before.txt
 
-# Repair
+# Rounds of edits on the routed database
 # Fillers make way for the new and resized cells, and the router goes on from
-# the wires that the changes left. Limits keep a margin, since sign-off
-# extracts the wires afresh, and are repaired again after the timing repair,
-# whose new buffers can break them.
-remove_fillers
-global_route -start_incremental
+# the wires that the edits left. Each round ends written out and extracted as
+# sign-off extracts it.
+proc open_round {} {
+  remove_fillers
+  global_route -start_incremental
+}
+proc close_round {drc_report} {
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+  filler_placement $::filler_cells
+  global_connect
+  check_placement -verbose
+  write_stage
+  signoff_parasitics {SS FF}
+}
+proc limit_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+# Repair
+# Limits keep a margin, since sign-off extracts the wires afresh, and are
+# repaired again after the timing repair, whose new buffers can break them.
+open_round
 
 # Tap balance on sign-off's extraction
 # The tree stage balances the taps on wires estimated from placement. On the
@@ -99,36 +118,20 @@ puts "eco: $upsized clock gates over $clock_gate_slew ps of slew upsized"
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -hold -hold_margin $hold_margin
 repair_design -slew_margin 20 -cap_margin 10
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $reports.drc.rpt -verbose 1
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-write_stage
+close_round $reports.drc.rpt
 
 # Limits on sign-off's extraction
 # A repair buffer can end up far from what it drives once placed and routed:
 # in R5's first build one such net gave 128 ps of slew at SS, over the 100 ps
-# limit. The routed wires are extracted as sign-off does, and where a slew or
-# capacitance limit is broken the design is repaired and routed once more.
-signoff_parasitics {SS FF}
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+# limit. Where the extracted wires break a slew or capacitance limit, the
+# design is repaired and routed once more.
+set misses [limit_misses]
 puts "eco: $misses pins over their slew or capacitance limits on the routed wires"
 if {$misses} {
-  remove_fillers
-  global_route -start_incremental
+  open_round
   repair_design -slew_margin 20 -cap_margin 10
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $reports.drc_again.rpt -verbose 1
-  filler_placement $filler_cells
-  global_connect
-  check_placement -verbose
-  write_stage
-  signoff_parasitics {SS FF}
-  puts "eco: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] pins over their limits after the second repair"
+  close_round $reports.drc_again.rpt
+  puts "eco: [limit_misses] pins over their limits after the second repair"
 }
 
 # Reports
