@@ -41,6 +41,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.join(os.getcwd(), "scripts"))
+import spef_walk  # noqa: E402  (run from the project's root)
+
 EPSILON_0 = 0.008854  # fF/um
 
 
@@ -150,41 +153,17 @@ def decode(block, name):
 
 def spef_nets(path, names):
     """Sum of resistors (ohm) and total capacitance (fF) of the named nets."""
-    index = {}
     figures = {}
-    current = None
-    section = None
     with open(path) as spef:
-        for line in spef:
-            if line.startswith("*NAME_MAP"):
-                section = "map"
+        for line, net, part in spef_walk.walk(spef):
+            if net not in names:
                 continue
-            if section == "map" and line.startswith("*") and line[1:2].isdigit():
-                key, value = line.split(None, 1)
-                index[key] = value.strip()
-                continue
-            if line.startswith("*PORTS") or line.startswith("*D_NET"):
-                section = "nets"
             if line.startswith("*D_NET"):
-                fields = line.split()
-                name = index.get(fields[1], fields[1])
-                current = name if name in names else None
-                if current:
-                    figures[current] = [0.0, float(fields[2])]
-                part = None
-                continue
-            if current is None:
-                continue
-            if line.startswith("*RES"):
-                part = "res"
-            elif line.startswith("*CAP") or line.startswith("*CONN"):
-                part = "other"
-            elif line.startswith("*END"):
-                current = None
+                figures[net] = [0.0, float(line.split()[2])]
             elif part == "res":
                 fields = line.split()
                 if len(fields) == 4:
-                    figures[current][0] += float(fields[3])
+                    figures[net][0] += float(fields[3])
     unit = 1000.0  # the SPEFs give pF
     return {name: (r, c * unit) for name, (r, c) in figures.items()}
 

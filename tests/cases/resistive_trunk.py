@@ -5,36 +5,21 @@ and name that extraction.
 
 Usage: resistive_trunk.py IN.spef OUT.spef
 """
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import spef_walk  # noqa: E402
 
 FACTOR = 4.0
 TRUNK = re.compile(r"clk_trunk_")
 
 def main(source, target):
-    names = {}
-    in_trunk = False
-    section = None
     scaled = 0
     with open(source) as spef, open(target, "w") as out:
-        for line in spef:
-            if line.startswith("*PORTS"):
-                section = "ports"
-            elif line.startswith("*") and line[1:2].isdigit() and section is None:
-                index, name = line.split(None, 1)
-                names[index] = name.strip()
-            elif line.startswith("*D_NET"):
-                net = line.split()[1]
-                in_trunk = bool(TRUNK.match(names.get(net, net)))
-                section = "net"
-            elif line.startswith("*RES"):
-                section = "res"
-            elif line.startswith("*CAP") or line.startswith("*CONN"):
-                section = "other"
-            elif line.startswith("*END"):
-                in_trunk = False
-                section = "done"
-            elif in_trunk and section == "res":
+        for line, net, part in spef_walk.walk(spef):
+            if net is not None and TRUNK.match(net) and part == "res":
                 fields = line.split()
                 if len(fields) == 4:
                     fields[3] = "%g" % (float(fields[3]) * FACTOR)
