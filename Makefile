@@ -186,6 +186,8 @@ check-targets-negative: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) $(ROUTED_SPEF) $(F
 	$(call run_layout,tests/cases/weak_trunk.tcl,$(FINAL_DIR)/$(TOP).odb,$(CHECK_DIR)/weak_trunk)
 	$(call expect_clock_failure,SS,func,$(CHECK_DIR)/weak_trunk.odb,layout $(FINAL_SPEF),clock clk slew)
 	$(call expect_clock_failure,SS,func,$(CHECK_DIR)/weak_trunk.odb,layout $(FINAL_SPEF),clock clk insertion)
+	$(call run_layout,tests/cases/sram_gate_off_tree.tcl,$(FINAL_DIR)/$(TOP).odb,$(CHECK_DIR)/sram_gate_off_tree)
+	$(call expect_clock_failure,SS,func,$(CHECK_DIR)/sram_gate_off_tree.odb,layout $(FINAL_SPEF),clock clk reaches 11 of the 12 SRAM clock pins)
 	python3 tests/cases/resistive_trunk.py $(ROUTED_SPEF) $(CHECK_DIR)/resistive_trunk.spef
 	$(call expect_clock_failure,SS,func,$(FINAL_DIR)/$(TOP).odb,layout $(FINAL_SPEF) signoff $(CHECK_DIR)/resistive_trunk.spef,clock clk slew .* on the signoff extraction)
 	sed -e '/NONDEFAULTRULE clock_trunk/,/;/s/\(ROUTED\|NEW\) M[67] /\1 M4 /g' $(FINAL_DEF) > $(CHECK_DIR)/low_trunk.def

@@ -4,6 +4,7 @@
     "rtl/isv_pkg.sv",
     "rtl/isv_sync.sv",
     "rtl/isv_reset_sync.sv",
+    "rtl/isv_clock_gate.sv",
     "rtl/isv_ram_1r1w_128x64.sv",
     "rtl/isv_ram_sp_256x128.sv",
     "rtl/isv_ram_sp_256x64.sv",

@@ -409,6 +409,17 @@ The kit ships no model of ``fakeregfile_128x64`` with the pins of its LEF, and
 its fakeram models OR each write into the old word. We therefore write our own
 behavioural models of all three macros.
 
+Each macro clock pin has a clock gate of its own in the macro's wrapper, so a
+macro is clocked only in cycles that access it. The macros' Liberty views
+charge 1.345 pJ on each edge of a clock pin, whether the macro reads, writes
+or does nothing, and on the workload the hold and digest macros are accessed
+in under a tenth of the cycles. The gate of a single-port macro opens with its
+chip enable, and the two gates of a register file open with its read and its
+write enable. The wrapper's clock gate is a latch that is open while ``clk``
+is low and an AND gate, written in the RTL. Its enable is the enable of the
+macro itself, so a macro sees the same accesses as with a free clock, and
+its read data stays as the last access left it, as before.
+
 Digest stash
 ~~~~~~~~~~~~
 
@@ -790,16 +801,20 @@ for its east taps. The other rises through the channel to the hub on the
 spine, which drives the spine's three repeaters and the northwest one. The
 repeaters feed the taps, and the tree builder makes the leaf clusters below
 each tap. The farthest taps are five buffers from the pin, the east band's
-four and the west column's three. The SRAM clock pins hang on the register
-tree, so the macros see the same insertion delay as the registers around
-them; each SRAM's clock buffer stands at its pin, since an SRAM's clock pin
-takes 25 fF. ``pclk`` enters on the north edge beside the APB pins and has
+four and the west column's three. The SRAM clock gates hang on the register
+tree. Each gate's AND gate stands at the SRAM's clock pin, since that pin
+takes 25 fF, and takes its clock a level before the registers nearest the
+pin, because it takes about 45 ps at SS where a leaf buffer takes 30. Its
+latch is clocked with those registers, so it closes after the AND gate
+opens but before any register's output can change the enable, which the
+clock-gating checks at the AND gate time. ``pclk`` enters on the north edge beside the APB pins and has
 its own small tree.
 
 The trunk routes on M6 and M7 at the minimum width and double spacing, where
 the layout tool's extraction and sign-off's agree within 3 ps on insertion
-and skew at every corner (run R5). The trunk, tap and SRAM clock buffers are
-SLVT BUFx24, and the leaf levels SLVT buffers aimed at 40 ps of slew.
+and skew at every corner (run R5). The trunk and tap buffers are SLVT
+BUFx24, the SRAM clock gates' AND gates SLVT AND2x6, and the leaf levels SLVT
+buffers aimed at 40 ps of slew.
 
 =================================  ==========================================
 Target                             Value
@@ -897,8 +912,11 @@ SDFH has no reset pin. Every flop therefore takes a synchronous reset, so that
 it can be a scan flop. Only the reset synchronizer flops reset asynchronously,
 and they stay off the chains, and ``test_mode`` holds both resets inactive
 during test. The first stage of a data synchronizer may sit on a chain but
-never ends one. Clock gates are ICG cells with the test enable on
-``scan_en``.
+never ends one. The clock gates that synthesis infers are ICG cells with the
+test enable on ``scan_en``. The SRAMs' clock gates have no test control and
+their latches are not scan flops, so in shift mode a macro is clocked and
+written whenever the shifted values happen to enable it. The macros' contents
+are therefore not kept across a scan test, as with a free clock before.
 
 Size
 ----

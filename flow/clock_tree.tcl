@@ -42,23 +42,55 @@ foreach inst [$block getInsts] {
 set hold_boxes [lsort -real -index 0 $hold_boxes]
 set spine_y [expr {[um [expr {($hold_top + $digest_bottom) / 2}]]}]
 
-# Macro clock pins
-# The tree builder would put the SRAMs on a tree of their own, clocked well
-# before the registers around them, so we take their clock pins off the clock
-# now and hang them on the register tree once it is built.
+# Macro clock gates
+# Each SRAM clock pin has a clock gate of its own in the RTL: a latch that is
+# open while the clock is low, and an AND gate. The tree builder would put the
+# SRAMs on a tree of their own, clocked well before the registers around them,
+# so we take both cells of each gate off the clock now and hang them on the
+# register tree once it is built. Left as sinks, the latches took one tap
+# from 221 to 230 sinks in R6c, its tree grew a level, and the balance took
+# the whole tree 11 ps later.
 set clock_net [[$block findBTerm clk] getNet]
-set macro_pins {}
+proc macro_pin_of {gate} {
+  foreach iterm [[[$gate findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set macro_gates {}
+set gate_cells {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match AND2* [[$inst getMaster] getName]] || [macro_pin_of $inst] eq ""} continue
+  set latch ""
+  foreach input {A B} {
+    set net [[$inst findITerm $input] getNet]
+    if {$net ne $clock_net} {
+      set latch [[$net getFirstOutput] getInst]
+    }
+  }
+  if {$latch eq "" || ![string match DLL* [[$latch getMaster] getName]] || [[$latch findITerm CLK] getNet] ne $clock_net} {
+    error "clock tree: the clock gate [$inst getName] of an SRAM has no latch on clk"
+  }
+  lappend macro_gates [list $inst $latch]
+  lappend gate_cells $inst $latch
+}
 set sinks {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} continue
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_pins $iterm
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    error "clock tree: [$inst getName] is clocked without its clock gate"
+  }
+  if {$inst in $gate_cells} {
     $iterm disconnect
   } else {
-    lappend sinks [list $iterm {*}[centre [[$iterm getInst] getBBox]]]
+    lappend sinks [list $iterm {*}[centre [$inst getBBox]]]
   }
 }
-puts "clock tree: [llength $sinks] sinks on clk, [llength $macro_pins] macro clock pins taken off"
+puts "clock tree: [llength $sinks] sinks on clk, [llength $macro_gates] macro clock gates taken off"
 
 # Tap clusters
 # The sinks of clk are grouped around taps by k-means, started from a grid of
@@ -115,8 +147,12 @@ set members $kept
 # A cell goes on the row site nearest to the point asked for, and detailed
 # placement moves the cells that it covers.
 proc place_cell {name master x y} {
-  global block db dbu
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  global db
+  set inst [odb::dbInst_create $::block [$db findMaster $master] $name]
+  move_cell $inst $x $y
+}
+proc move_cell {inst x y} {
+  global block dbu
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set best ""
@@ -420,16 +456,19 @@ foreach net $trunk_nets {
 clock_tree_synthesis -clk_nets [concat $tap_nets pclk] -buf_list $clock_buffers -apply_ndr none \
   {*}[tool_options clock_tree_synthesis]
 
-# Macro clock pins on the register tree
-# Each SRAM clock pin gets a buffer of its own, fed from the input net of the
-# nearest leaf buffer of the clk tree, so the macro is clocked with the
-# registers around it. Where the pin lies more than macro_reach from the leaf,
-# the buffer takes the input of the leaf's driver instead, a level earlier, to
-# make up for the longer wire. Fed at the leaf, a digest macro 59 um away was
-# the latest sink of the tree at 361 ps. The buffer stands at the pin, so the
-# long wire carries only the buffer's input and the pin's 25 fF hangs on a
-# short one: driven from beside the leaf, a 58 um wire to a digest macro's
-# pin, routed on minimum-width M5, gave that pin 63 ps of slew.
+# Macro clock gates on the register tree
+# Each SRAM clock gate's AND gate stands at the pin and is fed from the input
+# net of the nearest leaf buffer's driver, a level earlier than the registers
+# around it, so the macro is clocked with them. The AND gate takes about 41 ps
+# at SS where a leaf buffer takes 30: fed at the leaf, the pointer RAM's write
+# clock was the latest sink of the tree at 346 ps in R6b. Where the leaf's
+# driver is a tap, the gate is fed at the leaf. The long wire carries only the
+# gate's clock input and the pin's 25 fF hangs on a short one: driven from
+# beside the leaf, a 58 um wire to a digest macro's pin, routed on
+# minimum-width M5, gave that pin 63 ps of slew. The latch, clocked with the
+# registers on the nearest leaf buffer's net, closes after the AND gate
+# opens, before any register's output can move the enable, as the
+# clock-gating checks at the AND gate show.
 set tree_nets $tap_nets
 set leaf_buffers {}
 for {set i 0} {$i < [llength $tree_nets]} {incr i} {
@@ -449,14 +488,10 @@ for {set i 0} {$i < [llength $tree_nets]} {incr i} {
   }
 }
 set leaf_buffers [lsort -unique $leaf_buffers]
-set macro_buffer $macro_clock_buffer
-set macro_reach 30.0
-foreach iterm $macro_pins {
-  set inst [$iterm getInst]
-  lassign [centre [$iterm getBBox]] x y
+proc nearest_leaf {x y} {
   set nearest ""
   set nearest_distance 1e9
-  foreach leaf $leaf_buffers {
+  foreach leaf $::leaf_buffers {
     lassign [centre [$leaf getBBox]] lx ly
     set distance [expr {abs($x - $lx) + abs($y - $ly)}]
     if {$distance < $nearest_distance} {
@@ -464,16 +499,29 @@ foreach iterm $macro_pins {
       set nearest_distance $distance
     }
   }
+  return $nearest
+}
+foreach pair $macro_gates {
+  lassign $pair gate latch
+  set iterm [macro_pin_of $gate]
+  set inst [$iterm getInst]
+  lassign [centre [$iterm getBBox]] x y
+  set nearest [nearest_leaf $x $y]
   set source $nearest
   set parent [[[[$nearest findITerm A] getNet] getFirstOutput] getInst]
-  if {$nearest_distance > $macro_reach && [string match BUF* [[$parent getMaster] getName]] && $parent ni $trunk_cells} {
+  if {[string match BUF* [[$parent getMaster] getName]] && $parent ni $trunk_cells} {
     set source $parent
   }
-  set name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]_[[$iterm getMTerm] getName]
-  set buffer [place_cell ${name}_buffer $macro_buffer $x $y]
-  [$buffer findITerm A] connect [[$source findITerm A] getNet]
-  set net [drive $buffer ${name}_clock]
-  $iterm connect $net
+  set source_net [[$source findITerm A] getNet]
+  $gate swapMaster [$db findMaster $macro_clock_gate]
+  move_cell $gate $x $y
+  foreach input {A B} {
+    if {[[$gate findITerm $input] getNet] eq "NULL"} {
+      [$gate findITerm $input] connect $source_net
+    }
+  }
+  [[$gate findITerm Y] getNet] setSigType CLOCK
+  [$latch findITerm CLK] connect [[[nearest_leaf {*}[centre [$latch getBBox]]] findITerm Y] getNet]
   lassign [centre [$source getBBox]] sx sy
   puts [format "clock tree: %s/%s fed from the input of %s, %.1f um from the pin" [$inst getName] [[$iterm getMTerm] getName] \
     [$source getName] [expr {abs($x - $sx) + abs($y - $sy)}]]

@@ -36,16 +36,18 @@ proc corner_libs {corner} {
 }
 
 # Synthesis
-# Every flop must have a scan twin (DFFHQN to SDFH), so the flops with Q, the
-# falling-edge flops and the latches are barred. Scan flops come in by swap,
-# and ICGx1 is the only clock gate. The x1p and xp cells crowd pins.
+# Every flop must have a scan twin (DFFHQN to SDFH), so the flops with Q and
+# the falling-edge flops are barred. Scan flops come in by swap, and ICGx1 is
+# the only clock gate that synthesis infers. DLLx1 serves the latches of the
+# SRAMs' clock gates, the only latches of the RTL. The x1p and xp cells crowd
+# pins.
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set synchronizer_modules {isv_sync isv_reset_sync}
 # Cells of the synchronizer instances, which stay off the scan chains
 set synchronizer_cells {u_core_reset[./]* u_apb_reset[./]* u_host.u_sync_request[./]* u_host.u_sync_status[./]*}
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7*
-  DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* SDF*
+  DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLLx2* DLLx3* SDF*
   ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 }
 
@@ -71,22 +73,23 @@ set scan_chains {clk {0 14} pclk {15 15}}
 # Clock tree
 # The trunk and the upper levels of the tree route on M6 and M7, the layers
 # with the lowest resistance below the mesh. The clock's buffers are SLVT:
-# the strongest for the trunk, the taps and the SRAMs' clock pins, and the
-# middle sizes for the leaf levels, which the tree builder aims at 40 ps of
-# slew (at 45 ps, with smaller taps, the leaf buffers under one tap read
-# 54 ps once routed). Against LVT they take about 6 ps less a trunk stage at
-# SS and about a sixth less at each leaf level, which pays for the fifth
-# buffer that the trunk's shorter nets need to the farthest taps, and costs a
-# few hundred cells of SLVT. A clock gate drives at most 8 registers within
-# 12 um, and the ECO upsizes one whose registers see more than 50 ps. A
-# balance buffer in front of a tap adds 20 to 27 ps, and a tap gets one while
-# its registers are 18 ps or more earlier than the latest tap's: with 25 ps a
-# tap may stay 25 ps early, and with 12 ps a buffer took a tap 15 ps past the
-# latest.
+# the strongest for the trunk and the taps, and the middle sizes for the
+# leaf levels, which the tree builder aims at 40 ps of slew (at 45 ps, with
+# smaller taps, the leaf buffers under one tap read 54 ps once routed).
+# Against LVT they take about 6 ps less a trunk stage at SS and about a sixth
+# less at each leaf level, which pays for the fifth buffer that the trunk's
+# shorter nets need to the farthest taps, and costs a few hundred cells of
+# SLVT. A clock gate drives at most 8 registers within 12 um, and the ECO
+# upsizes one whose registers see more than 50 ps. A balance buffer in front
+# of a tap adds 20 to 27 ps, and a tap gets one while its registers are 18 ps
+# or more earlier than the latest tap's: with 25 ps a tap may stay 25 ps
+# early, and with 12 ps a buffer took a tap 15 ps past the latest. The AND
+# gates of the SRAMs' clock gates stand at their pins and drive the pins'
+# 25 fF themselves, so they are the strongest of SLVT.
 set trunk_layers M6-M7
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set tap_buffer BUFx24_ASAP7_75t_SL
-set macro_clock_buffer BUFx24_ASAP7_75t_SL
+set macro_clock_gate AND2x6_ASAP7_75t_SL
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_taps 36
 set clock_slew_aim 40

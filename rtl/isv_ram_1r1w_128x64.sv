@@ -11,9 +11,25 @@ module isv_ram_1r1w_128x64 (
   input  logic [63:0] write_mask
 );
 
+  logic write_clk;
+  logic read_clk;
+
+  // Each port draws its clock power on every edge, accessed or not.
+  isv_clock_gate u_write_clock_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .gated_clk (write_clk)
+  );
+
+  isv_clock_gate u_read_clock_gate (
+    .clk       (clk),
+    .enable    (read_enable),
+    .gated_clk (read_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clk),
+    .rclk      (read_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

@@ -9,8 +9,17 @@ module isv_ram_sp_256x64 (
   output logic [63:0]  read_data
 );
 
+  logic gated_clk;
+
+  // The macro draws its clock power on every edge, accessed or not.
+  isv_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .gated_clk (gated_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),

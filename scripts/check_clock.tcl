@@ -23,6 +23,14 @@ read_sdc [file join [file dirname [info script]] .. constraints isv_$mode.sdc]
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 
+# SRAM clock pins
+set macro_clock_pins 0
+foreach cell [get_cells -quiet -filter "ref_name =~ fake*"] {
+  foreach name {clk rclk wclk} {
+    incr macro_clock_pins [llength [get_pins -quiet [get_full_name $cell]/$name]]
+  }
+}
+
 set failures 0
 proc fail {text} {
   incr ::failures
@@ -30,9 +38,11 @@ proc fail {text} {
 }
 
 # Clock network
-# From each clock port we follow the nets through buffers, inverters and the
-# clock gates' clock pins. Every pin passed is a pin of the tree, and the
-# clock pins of registers and macros at the ends are its sinks.
+# From each clock port we follow the nets through buffers, inverters, the
+# clock gates' clock pins and the AND gates of the SRAMs' clock gates, whose
+# other input comes from a latch off the tree. Every pin passed is a pin of
+# the tree, and the clock pins of registers, latches and macros at the ends
+# are its sinks.
 proc output_pins {cell} {
   get_pins -of_objects $cell -filter "direction == output"
 }
@@ -48,7 +58,14 @@ proc tree_of {port} {
       if {[get_property $pin direction] ne "input"} continue
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
-      if {[regexp {^(BUF|INV|HB|CKINV)} $master] || ([string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK")} {
+      # The arrival at an SRAM clock pin is the clock's through the AND gate.
+      # The enable's path from the latch would pass the gate as data, and the
+      # pin's latest arrival would then be the latch's, half a cycle on.
+      if {[string match AND2* $master]} {
+        set enable [expr {[get_property $pin lib_pin_name] eq "A" ? "B" : "A"}]
+        set_disable_timing -from $enable -to Y $cell
+      }
+      if {[regexp {^(BUF|INV|HB|CKINV|AND2)} $master] || ([string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK")} {
         foreach out [output_pins $cell] {
           lappend nets [get_nets -of_objects $out]
         }
@@ -66,7 +83,7 @@ proc tree_of {port} {
 # derate stands on both ends. The five pins of the tree with the largest slew
 # are listed, as the trunk's design reads them.
 proc check_clocks {extraction} {
-  global corner mode insertion_limit skew_limit slew_limit
+  global corner mode insertion_limit skew_limit slew_limit macro_clock_pins
   foreach clock {clk pclk} {
     lassign [tree_of $clock] tree sinks
     set latest -1e9
@@ -104,9 +121,16 @@ proc check_clocks {extraction} {
     set skew [expr {$latest - $earliest}]
     puts [format "clock %s at %s in %s on the %s extraction: insertion %.1f ps, skew %.1f ps over %d sinks, slew %.1f ps over %d pins" \
       $clock $corner $mode $extraction $latest $skew [llength $sinks] $worst_slew [llength $tree]]
+    puts "clock $clock latest and earliest sinks on the $extraction extraction: $latest_pin, $earliest_pin"
     puts "clock $clock largest slews on the $extraction extraction: [join [lmap item [lrange $slews 0 4] { format {%s %.1f} {*}$item }] {, }]"
     if {[llength $sinks] == 0} {
       fail "clock $clock reaches no sink on the $extraction extraction"
+    }
+    if {$clock eq "clk"} {
+      set macro_sinks [llength [lsearch -all -inline -regexp [lmap pin $sinks { get_property [get_cells -of_objects $pin] ref_name }] {^fake}]]
+      if {$macro_sinks != $macro_clock_pins} {
+        fail "clock clk reaches $macro_sinks of the $macro_clock_pins SRAM clock pins on the $extraction extraction"
+      }
     }
     if {$worst_slew > $slew_limit} {
       fail [format "clock %s slew %.1f ps at %s is over %.0f ps on the %s extraction" $clock $worst_slew $worst_slew_pin $slew_limit $extraction]

@@ -115,6 +115,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "every register is a 32-bit word, so the two low bits of the byte address are not decoded"
 
+[[allow]]
+what = "latch"
+names = ["*u_clock_gate.enable_latched", "*_clock_gate.enable_latched"]
+reason = "each SRAM clock pin has a clock gate, a latch that is open while clk is low and an AND gate, so the macro is clocked only in cycles that access it"
+
 # Hand-off views
 # The abstract and the timing models are committed, and make views builds
 # them again from the final layout.
