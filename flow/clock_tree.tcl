@@ -386,11 +386,12 @@ dict for {name net} $repeater_nets {
 # Each tap hangs on the nearest repeater that has room, so that no repeater
 # drives more than twice its share of the taps. The roots, the two channel
 # repeaters and the hub form the backbone and feed no taps. The spine's east
-# repeater takes seven at most: an eighth and ninth from the east band took
-# its farthest taps to 66 ps.
+# and middle repeaters take seven at most: an eighth and ninth from the east
+# band took the east one's farthest taps to 66 ps, and an eighth gave the
+# middle one's 54.5 ps in R6a.
 set backbone {root_north root_south root_channel south channel north}
 set capacity [expr {int(ceil(2.0 * [llength $centres] / ([dict size $repeaters] - [llength $backbone])))}]
-set capacities [dict create spine_east 7]
+set capacities [dict create spine_east 7 spine_mid 7]
 set pairs {}
 set k 0
 foreach point $centres {
@@ -455,6 +456,25 @@ foreach net $trunk_nets {
 # behind the gates counted.
 clock_tree_synthesis -clk_nets [concat $tap_nets pclk] -buf_list $clock_buffers -apply_ndr none \
   {*}[tool_options clock_tree_synthesis]
+
+# First level under the taps
+# The tree builder drives the clusters under a tap with BUFx12f, whose input
+# takes 2.5 fF, twice that of BUFx12 with the same output stage. With 18 of
+# them, a west tap's net read 54 ps in R6a to R6c. Given only BUFx12, the
+# builder put up to 47 buffers on one tap's net instead, which read 61 ps
+# in R6d. So the builder keeps its sizes and the first level then takes
+# BUFx12, which halves the capacitance on the taps' nets.
+set swapped 0
+foreach tap_net $tap_nets {
+  foreach iterm [[$block findNet $tap_net] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUFx12f_* [[$inst getMaster] getName]]} {
+      $inst swapMaster [$db findMaster $tap_load_buffer]
+      incr swapped
+    }
+  }
+}
+puts "clock tree: $swapped buffers under the taps take $tap_load_buffer"
 
 # Macro clock gates on the register tree
 # Each SRAM clock gate's AND gate stands at the pin and is fed from the input
@@ -575,7 +595,7 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 repair_design
-repair_timing -setup -hold
+repair_timing -setup -hold -setup_margin $setup_margin
 repair_design
 detailed_placement
 check_placement -verbose

@@ -116,7 +116,7 @@ dict for {cell slew} $signoff_gate_slews {
 puts "eco: $upsized clock gates over $clock_gate_slew ps of slew upsized"
 
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 repair_design -slew_margin 20 -cap_margin 10
 close_round $reports.drc.rpt
 

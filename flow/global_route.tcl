@@ -22,7 +22,7 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold
+repair_timing -setup -hold -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports.congestion.rpt
 check_placement -verbose

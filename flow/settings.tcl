@@ -100,6 +100,14 @@ set balance_buffer BUFx2_ASAP7_75t_L
 set balance_step 18
 set balance_rounds 10
 set clock_gate_slew 50
+set tap_load_buffer BUFx12_ASAP7_75t_SL
+
+# Timing repair
+# Every repair from the clock tree on aims setup at 85 ps of slack. Without
+# an aim, R6a's new netlist came out of the same repairs at +39.8 ps where
+# R5's had come out at +79.5 ps, and the layout tool's timer reads setup up
+# to 10.5 ps below sign-off's.
+set setup_margin 85
 
 # Routing
 # Signals stay on M1 to M7, and M1 holds the cell pins and rails, so routes
@@ -118,10 +126,10 @@ set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 # A tap whose registers are 36 ps or more earlier than the latest tap's on
 # sign-off's extraction gets another balance buffer.
 set eco_balance_gap 36
-# Hold is repaired to 13 ps of slack on sign-off's extraction of the routed
+# Hold is repaired to 14 ps of slack on sign-off's extraction of the routed
 # wires, with both corners loaded. With 10 ps, R4 came out of sign-off at
-# +11.4 ps, and a faster tree shifts the hold paths' balance.
-set hold_margin 13
+# +11.4 ps, and with 13 ps R5 came out at +13.2 ps and R6a at +13.0 ps.
+set hold_margin 14
 
 # Fill
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
