@@ -273,6 +273,28 @@ slack-match-negative:
 	  if [ $$status -eq 1 ] && grep -q "^FAIL: .* ps in the record, .* ps at sign-off" $(CHECK_DIR)/last.log; then \
 	  echo "bad input caught: record 2 ps off sign-off"; else echo "bad input not caught: record 2 ps off sign-off"; exit 1; fi
 
+# Power by unit, kind and cause, from sign-off's power check of the final
+# netlist on the workload. The fixed macro figures are the limits'; the total
+# must equal sign-off's.
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --instances $(1) --activity $(SIGNOFF_OUT)/activity/activity.tcl \
+  --netlist $(FINAL_DIR)/$(TOP).v $(foreach macro,$(MACRO_MW),--macro-mw $(macro)) \
+  --total-mw $$(python3 -c 'import json; print(json.load(open("$(SIGNOFF_OUT)/report.json"))["figures"]["power_mw"])')
+MACRO_MW = $(shell sed -n 's/^macro_mw\.\([a-z0-9_]*\) *= *\([0-9.]*\)$$/\1=\2/p' signoff/isv.limits.toml)
+.PHONY: power-breakdown power-breakdown-negative
+power-breakdown:
+	@mkdir -p $(BUILD)/power
+	@$(call POWER_BREAKDOWN,$(SIGNOFF_OUT)/power/instances.tsv) > $(BUILD)/power/breakdown.rst
+	@sed -n '/^By kind/,/^Macros are/p' $(BUILD)/power/breakdown.rst | head -n -1
+
+# A power report with one instance left out
+power-breakdown-negative:
+	@mkdir -p $(CHECK_DIR)
+	grep -v '^clk_tap_0\b' $(SIGNOFF_OUT)/power/instances.tsv > $(CHECK_DIR)/instances.tsv
+	@$(call POWER_BREAKDOWN,$(CHECK_DIR)/instances.tsv) > $(CHECK_DIR)/last.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "not the expected .* mW" $(CHECK_DIR)/last.log; then \
+	  echo "bad input caught: one instance left out of the power report"; \
+	  else echo "bad input not caught: one instance left out of the power report"; exit 1; fi
+
 # Each bad input must fail with its own message.
 record-tables-negative:
 	@mkdir -p $(CHECK_DIR)
@@ -303,6 +325,7 @@ signoff: $(FINAL_GDS) $(FINAL_SPEF) $(ROUTED_SPEF)
 	$(MAKE) -s views check-views check-views-negative || status=1; \
 	signoff run signoff/isv.toml || status=1; \
 	$(MAKE) -s slack-match slack-match-negative || status=1; \
+	$(MAKE) -s power-breakdown power-breakdown-negative || status=1; \
 	exit $$status
 
 # Picture of the routed layout
