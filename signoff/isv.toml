@@ -6,9 +6,9 @@ design = "design.json"
 patience = 2
 
 [files]
-synth = "build/flow/synth/isv.v"
-def = "build/flow/final/isv.def"
-gds = "build/flow/final/isv.gds"
+synth = "$flow/synth/isv.v"
+def = "$flow/final/isv.def"
+gds = "$flow/final/isv.gds"
 
 # Modes
 # The functional mode holds scan_en and test_mode at 0, the shift mode at 1.
@@ -24,6 +24,8 @@ sdc = ["constraints/isv_shift.sdc"]
 # its own: signoff run signoff/isv.toml --only power -D power_corner=SS.
 [vars]
 power_corner = "TT"
+# A trial layout built with make FLOW=build/NAME is judged with -D flow=build/NAME.
+flow = "build/flow"
 
 # Supply feed points
 # Bumps on a 50 um grid for each rail, the VSS grid 25 um off the VDD grid in
