@@ -13,6 +13,9 @@ read_db $::env(FLOW_INPUT)
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints isv_$mode.sdc]
+# A load set after the parasitics are read is timed wrongly until they are
+# read again.
+read_spef $::env(VIEW_SPEF)
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 

@@ -32,6 +32,11 @@ foreach corner {SS FF} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 read_sdc $::env(FLOW_SDC)
+# A load set after the parasitics are read is timed wrongly until they are
+# read again.
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 set signoff_gate_slews [gate_slews]
 report_worst_slack -max
 report_tns

@@ -22,6 +22,9 @@ rename set_driving_cell {}
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints isv_func.sdc]
+# A load set after the parasitics are read is timed wrongly until they are
+# read again.
+read_spef $::env(VIEW_SPEF)
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 
@@ -34,6 +37,7 @@ write_timing_model -library_name isv_$corner $::env(FLOW_OUTPUT).raw.lib
 # that the first entry of each table compares, and scripts/liberty_view.py
 # scales the arcs that turn out plain.
 set_load 0 [all_outputs]
+read_spef $::env(VIEW_SPEF)
 proc arrivals {kind} {
   set lines {}
   foreach port [all_outputs] {

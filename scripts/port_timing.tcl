@@ -12,6 +12,9 @@ read_db $::env(FLOW_INPUT)
 read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints isv_func.sdc]
+# A load set after the parasitics are read is timed wrongly until they are
+# read again.
+read_spef $::env(CHECK_SPEF)
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 
