@@ -103,11 +103,12 @@ set clock_gate_slew 50
 set tap_load_buffer BUFx12_ASAP7_75t_SL
 
 # Timing repair
-# Every repair from the clock tree on aims setup at 85 ps of slack. Without
+# Every repair from the clock tree on aims setup at 45 ps of slack. Without
 # an aim, R6a's new netlist came out of the same repairs at +39.8 ps where
-# R5's had come out at +79.5 ps, and the layout tool's timer reads setup up
-# to 10.5 ps below sign-off's.
-set setup_margin 85
+# R5's had come out at +79.5 ps. Routing and the ECO add to the aim: 45 ps
+# gave +113.0 ps at sign-off's extraction (R6f) and 85 ps +132.4 ps (R6e),
+# for the same power.
+set setup_margin 45
 
 # Routing
 # Signals stay on M1 to M7, and M1 holds the cell pins and rails, so routes
