@@ -132,3 +132,11 @@ built = "build/views/isv.lef"
 [[rebuilt]]
 committed = "views/isv_*.lib"
 built = "build/views/isv_*.lib"
+
+# Release 1.2's power target
+# At least 10% below release 1.1's 85.7 mW at TT on the same workload. The
+# SRAM clock gates took it to 66.6 mW (run R6), and the goal keeps 5% above
+# that for the runs to come.
+[[goal]]
+figure = "power_mw"
+max = 70.0
