@@ -76,7 +76,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # Floorplan
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl $(LAYOUT_COMMON))
+	$(call stamp,$(filter-out FORCE,$^) flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON))
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
 	$(call run_layout,flow/floorplan.tcl,$(SYNTH_NETLIST),$(FLOORPLAN_DIR)/$(TOP))
 	@grep "^floorplan:" $(FLOORPLAN_DIR)/$(TOP).log

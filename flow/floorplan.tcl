@@ -117,29 +117,11 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # Pins
 # Ingress on the west edge, egress on the east, the request port and the APB
 # on the north, clock and reset at the south-west corner, test on the south.
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return $names
-}
-set north_split [expr {$core_lx + 0.3 * $core_width}]
-set north_end [expr {min($digest_x, $core_lx + 0.55 * $core_width)}]
-set_io_pin_constraint -pin_names [port_names {in_*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {out_*}] -region right:*
-set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] \
-  -region top:[expr {$core_lx + 0.05 * $core_width}]-$north_split
-set_io_pin_constraint -pin_names [port_names {rr_*}] -region top:$north_split-$north_end
-set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region bottom:0-[expr {$core_lx + 6}]
-set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] \
-  -region bottom:[expr {$core_lx + 8}]-[expr {$hold_x - 2}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+# Every pin stays where release 1.1 put it, since the chip is floorplanned
+# around them: flow/pins.tcl holds that release's pins, written from its LEF
+# by scripts/pin_list.py. Placed afresh, 1,309 of the 1,326 pins moved with
+# the netlist of the SRAM clock gates.
+source [file join [file dirname [info script]] pins.tcl]
 
 report_design_area
 write_stage
