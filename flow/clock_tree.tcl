@@ -383,15 +383,20 @@ dict for {name net} $repeater_nets {
 }
 
 # Taps
-# Each tap hangs on the nearest repeater that has room, so that no repeater
-# drives more than twice its share of the taps. The roots, the two channel
-# repeaters and the hub form the backbone and feed no taps. The spine's east
-# and middle repeaters take seven at most: an eighth and ninth from the east
-# band took the east one's farthest taps to 66 ps, and an eighth gave the
-# middle one's 54.5 ps in R6a.
+# Each tap hangs on the nearest repeater within tap_reach that has room, so
+# that no repeater drives more than twice its share of the taps, and none
+# more than seven. A tap that finds none hangs on its nearest repeater. The
+# roots, the two channel repeaters and the hub form the backbone and feed no
+# taps. An eighth and ninth tap from the east band took the spine's east
+# repeater's farthest taps to 66 ps, an eighth gave the middle one's 54.5 ps
+# in R6a, and a seventh the upper one's 58.2 ps in R6g. Without the reach,
+# taps pushed out by full repeaters hung 126 and 130 um from theirs, and the
+# far one read 60.4 ps (R6h). Shared out so that the farthest tap was as
+# near as it could be (79 um), the spine's east repeater read 57.7 ps (R6j).
 set backbone {root_north root_south root_channel south channel north}
-set capacity [expr {int(ceil(2.0 * [llength $centres] / ([dict size $repeaters] - [llength $backbone])))}]
-set capacities [dict create spine_east 7 spine_mid 7]
+set capacity [expr {min(7, int(ceil(2.0 * [llength $centres] / ([dict size $repeaters] - [llength $backbone]))))}]
+set capacities [dict create upper 6]
+set tap_reach 75.0
 set pairs {}
 set k 0
 foreach point $centres {
@@ -408,7 +413,13 @@ set load [dict create]
 foreach pair [lsort -real -index 2 $pairs] {
   lassign $pair k name distance
   set room [expr {[dict exists $capacities $name] ? [dict get $capacities $name] : $capacity}]
-  if {[dict exists $feeder $k] || ([dict exists $load $name] && [dict get $load $name] >= $room)} continue
+  if {[dict exists $feeder $k] || $distance > $tap_reach || ([dict exists $load $name] && [dict get $load $name] >= $room)} continue
+  dict set feeder $k $name
+  dict incr load $name
+}
+foreach pair [lsort -real -index 2 $pairs] {
+  lassign $pair k name distance
+  if {[dict exists $feeder $k]} continue
   dict set feeder $k $name
   dict incr load $name
 }
