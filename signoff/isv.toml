@@ -135,8 +135,8 @@ built = "build/views/isv_*.lib"
 
 # Release 1.2's power target
 # At least 10% below release 1.1's 85.7 mW at TT on the same workload. The
-# SRAM clock gates took it to 66.6 mW (run R6), and the goal keeps 5% above
-# that for the runs to come.
+# SRAM clock gates took it to about 66.5 mW (runs R6a to R6f), and the goal
+# keeps 5% above that for the runs to come.
 [[goal]]
 figure = "power_mw"
 max = 70.0
