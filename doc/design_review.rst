@@ -227,3 +227,29 @@ later, with how the specification avoids it and the run that covers it.
        The other 92 stay open: the draw rarely picks windows over the SRAMs,
        where 58 of them lie more than half.
      - run R5, section DRC on every window
+   * - P1
+     - Found in the review of the SRAM clock gates. The clock check followed
+       the clock through buffers, inverters and ICG cells only, so it
+       stopped at each SRAM gate's AND gate and counted the AND gate's
+       input and the latch as sinks. The 12 SRAM clock pins dropped out of
+       the insertion, skew and slew checks: on R6a it read 332.9 ps of
+       insertion where the pointer RAM's read clock arrived at 343.8 ps.
+     - medium
+     - The check follows the AND gates to the SRAM clock pins, with the
+       enable's arc cut so that a pin's arrival is the clock's, and fails
+       unless all 12 SRAM clock pins are sinks (a gate swapped for an OR
+       gate must fail it). The AND gates take their clock a level before
+       the registers nearest their pins.
+     - ``make check-targets`` and ``check-targets-negative``; run R6
+   * - P2
+     - Found in the same review. The specification said that the SRAMs see
+       the insertion delay of the registers around them, but the AND gate
+       takes about 45 ps at SS where a leaf buffer takes 30, and it said
+       that every clock gate has its test enable on ``scan_en``, which the
+       SRAM gates do not have. In shift mode a digest macro is clocked and
+       written whenever the shifted flops happen to enable it.
+     - low
+     - The specification gives the gates' clocking and says that the SRAM
+       gates have no test control and that the macros' contents are not
+       kept across a scan test, as with the free clock before.
+     - specification, sections Memories and state, Clocks and Scan

@@ -807,8 +807,8 @@ takes 25 fF, and takes its clock a level before the registers nearest the
 pin, because it takes about 45 ps at SS where a leaf buffer takes 30. Its
 latch is clocked with those registers, so it closes after the AND gate
 opens but before any register's output can change the enable, which the
-clock-gating checks at the AND gate time. ``pclk`` enters on the north edge beside the APB pins and has
-its own small tree.
+clock-gating checks at the AND gate time. ``pclk`` enters on the north edge
+beside the APB pins and has its own small tree.
 
 The trunk routes on M6 and M7 at the minimum width and double spacing, where
 the layout tool's extraction and sign-off's agree within 3 ps on insertion
@@ -887,6 +887,8 @@ all ten macros, 24 mW              34 mA
 hold row, 12 mW                    17 mA
 whole block, 82.6 mW (run R2)      118 mA, of which the macros take 51 mW
                                    (73 mA) on the sign-off workload
+whole block, 66.4 mW (run R6)      95 mA, of which the macros take 32.1 mW
+                                   (46 mA), with the SRAM clock gates
 =================================  ==========================================
 
 The hold row is the densest load. About six feed points stand over and beside
@@ -976,9 +978,9 @@ Known risks
 * The window-advance loop in stage T must close in one cycle under the aging
   derate, with the forwarding mux in it.
 * The insertion delay from the corner clock pin is tight with 60 ps slews
-  and the trunk held to M6 and M7. Run R5 meets the target with 16.2 ps to
-  spare on the worse of the two extractions of the routed wires, and the
-  slew limit with 7.4 ps.
+  and the trunk held to M6 and M7. Run R6 meets the target with 17.4 ps to
+  spare at SS on the worse of the two extractions of the routed wires, and
+  the slew limit with 8.1 ps.
 * The two 512-bit buses to and from the hold macros and the in-order bus from
   stage T to the merge cross the core and may crowd the routing around the
   hold row.

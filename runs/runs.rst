@@ -16,6 +16,7 @@ R3a  4a7da14  global routing      -122.4    -1012.1              27,603         
 R3   4c6dea1  GDS, full sign-off  +51.8     0         +7.6       0         0    23,126      take-over rule; wide clock backbone
 R4   81893dd  GDS, full sign-off  +38.5     0         +11.4      0         0    23,081      plan from the data flow; default draw
 R5   0007eb4  GDS, full sign-off  +79.5     0         +13.2      0         0    23,297      trunk for sign-off's extraction
+R6   f9c5a30  GDS, full sign-off  +122.6    0         +14.1      0         0    23,383      SRAM clock gates; 66.3 mW at TT
 ===  =======  ==================  ========  ========  =========  ========  ===  ==========  ======================================
 
 From R1 on, slack is sign-off's, with extracted parasitics and propagated
@@ -32,8 +33,11 @@ Records: ``p1_first_synthesis.rst``, ``p2_resend_entries.rst``,
 (R3a and R3), ``r4_placement_clock.rst`` (R4, with the placement trials T0
 to T8 on three draws each and the clock tree's trials),
 ``r5_clock_extraction.rst`` (R5, with the comparison of the two extractions
-with a hand calculation, the clock trials A1 to A7 and the DRC windows read).
-``signoff.csv`` holds the figures of R5 that the sign-off command compares
-later runs with; ``signoff run signoff/isv.toml --record`` wrote it.
+with a hand calculation, the clock trials A1 to A7 and the DRC windows read),
+``r6_power.rst`` (R6, with the power breakdown by unit, kind and cause, and
+the trials R6a to R6j). ``signoff.csv`` holds the figures of R6 that the
+sign-off command compares later runs with; ``signoff run signoff/isv.toml
+--record`` wrote it.
 ``release_1.0.rst`` records the release of R4's layout as 1.0 (commit
-d28a3c0), ``release_1.1.rst`` that of R5's as 1.1.
+d28a3c0), ``release_1.1.rst`` that of R5's as 1.1, ``release_1.2.rst``
+that of R6's as 1.2.
