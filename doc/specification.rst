@@ -887,7 +887,7 @@ all ten macros, 24 mW              34 mA
 hold row, 12 mW                    17 mA
 whole block, 82.6 mW (run R2)      118 mA, of which the macros take 51 mW
                                    (73 mA) on the sign-off workload
-whole block, 66.4 mW (run R6)      95 mA, of which the macros take 32.1 mW
+whole block, 66.3 mW (run R6)      95 mA, of which the macros take 32.1 mW
                                    (46 mA), with the SRAM clock gates
 =================================  ==========================================
 
@@ -978,9 +978,9 @@ Known risks
 * The window-advance loop in stage T must close in one cycle under the aging
   derate, with the forwarding mux in it.
 * The insertion delay from the corner clock pin is tight with 60 ps slews
-  and the trunk held to M6 and M7. Run R6 meets the target with 17.4 ps to
+  and the trunk held to M6 and M7. Run R6 meets the target with 21.6 ps to
   spare at SS on the worse of the two extractions of the routed wires, and
-  the slew limit with 8.1 ps.
+  the slew limit with 5.7 ps.
 * The two 512-bit buses to and from the hold macros and the in-order bus from
   stage T to the merge cross the core and may crowd the routing around the
   hold row.

@@ -12,13 +12,15 @@ macros.
 
 ![Routed layout of run R6, with cell density](doc/layout.png)
 
-Release 1.2 is the layout of run R6. It clocks each SRAM only in the cycles
-that access it, which takes the block from 85.7 mW to 66.3 mW at the typical
-corner on the bench's workload (-22.6%, or -31.5% of the power that is the
-design's own), with the outline, the pins, the function and every target of
-release 1.1 kept. Its release commit and the verdicts of `make signoff` and
-`signoff run signoff/isv.toml --release` from a fresh clone of it are
-recorded in the commit that follows it, in runs/release_1.2.rst. Release 1.1,
+Release 1.2 is commit 7e0e0fb, the layout of run R6. It clocks each SRAM
+only in the cycles that access it, which takes the block from 85.7 mW to
+66.3 mW at the typical corner on the bench's workload (-22.6%, or -31.5% of
+the power that is the design's own), with the outline, the pins, the
+function and every target of release 1.1 kept. From a fresh clone of it,
+beside the locked files, `make signoff` and `signoff run signoff/isv.toml
+--release` both gave SIGNOFF PASS (30 checks passed each, the lock check and
+the power goal among them), and the views were built and checked in the same
+run ([runs/release_1.2.rst](runs/release_1.2.rst)). Release 1.1,
 the layout of run R5, stays buildable from commit c009147
 ([runs/release_1.1.rst](runs/release_1.1.rst)), and release 1.0, the layout
 of run R4, from commit d28a3c0 ([runs/release_1.0.rst](runs/release_1.0.rst)).
@@ -80,7 +82,8 @@ is `make power-breakdown`, from sign-off's power check (run record R6).
 The design is signed off and released as 1.2. The sign-off command gives
 SIGNOFF PASS on the layout of run R6 with `--record` on commit f60e75d,
 which wrote runs/signoff.csv (29 checks passed, the lock check and the power
-goal among them); the release runs are recorded in runs/release_1.2.rst. The
+goal among them), and from a fresh clone of the release commit 7e0e0fb in
+`make signoff` and with `--release` (30 checks passed each). The
 project's own target checks (the clock on both extractions, with every SRAM
 clock pin as a sink), the scan shift and reset checks, the routed netlist's
 equivalence, the record tables' match with sign-off's slack, the power
