@@ -106,7 +106,7 @@ equivalence-final-negative: $(FINAL_NETLIST) $(SYNTH_NETLIST)
 define run_check
 	CHECK_STAGE=$(1) FLOW_INPUT=$(2) FLOW_SDC=$(3) $(LAYOUT) -exit scripts/check_floorplan.tcl \
 	  > $(basename $(2)).$(1).check.log 2>&1; status=$$?; \
-	  grep -h "^FAIL\|^floorplan checks\|^utilization\|^outline\|^Error" $(basename $(2)).$(1).check.log; exit $$status
+	  grep -h "^FAIL\|^floorplan checks\|^utilization\|^outline\|^spares\|^Error" $(basename $(2)).$(1).check.log; exit $$status
 endef
 
 # The same on a bad input, which must fail with the message $(4)
