@@ -30,6 +30,7 @@ SCAN_DIR := $(FLOW)/scan
 POWER_DIR := $(FLOW)/power
 GLOBAL_DIR := $(FLOW)/global
 STITCH_DIR := $(FLOW)/stitch
+DETAIL_DIR := $(FLOW)/detail
 PLACED_DIR := $(FLOW)/placed
 CTS_DIR := $(FLOW)/cts
 GROUTE_DIR := $(FLOW)/groute
@@ -49,7 +50,7 @@ include tools/sim.mk
 include model/model.mk
 LAYOUT_COMMON += $(LAYOUT_HOOKS)
 
-.PHONY: all synth floorplan scan power global stitch place cts groute droute fill eco final gds picture unit-picture \
+.PHONY: all synth floorplan scan power global stitch detail place cts groute droute fill eco final gds picture unit-picture \
   early check-floorplan check-floorplan-negative ci-signoff clean-flow
 all: place
 
@@ -99,7 +100,8 @@ $(eval $(call layout_stage,scan,$(SCAN_DIR),flow/scan_swap.tcl,$(FLOORPLAN_DIR),
 $(eval $(call layout_stage,power,$(POWER_DIR),flow/power_grid.tcl,$(SCAN_DIR)))
 $(eval $(call layout_stage,global,$(GLOBAL_DIR),flow/global_place.tcl,$(POWER_DIR),$(SLACK_LINES)))
 $(eval $(call layout_stage,stitch,$(STITCH_DIR),flow/scan_stitch.tcl,$(GLOBAL_DIR)))
-$(eval $(call layout_stage,place,$(PLACED_DIR),flow/detail_place.tcl,$(STITCH_DIR),$(SLACK_LINES)))
+$(eval $(call layout_stage,detail,$(DETAIL_DIR),flow/detail_place.tcl,$(STITCH_DIR),$(SLACK_LINES)))
+$(eval $(call layout_stage,place,$(PLACED_DIR),flow/spares.tcl,$(DETAIL_DIR),^spares: .*cells in))
 $(eval $(call layout_stage,cts,$(CTS_DIR),flow/clock_tree.tcl,$(PLACED_DIR),$(SLACK_LINES)))
 $(eval $(call layout_stage,groute,$(GROUTE_DIR),flow/global_route.tcl,$(CTS_DIR),$(SLACK_LINES)\|overflow))
 $(eval $(call layout_stage,droute,$(DROUTE_DIR),flow/detail_route.tcl,$(GROUTE_DIR)))
@@ -160,7 +162,8 @@ CLOCK_SPEFS = layout $(FINAL_SPEF) signoff $(ROUTED_SPEF)
 
 # Targets that sign-off does not measure
 # Clock insertion, skew and slew at each corner and mode, the trunk's layers,
-# the share of SLVT cells, and the outline and utilization at the floorplan.
+# the share of SLVT cells, the outline and utilization at the floorplan, and
+# the spares as the final layout holds them.
 CORNERS := SS TT FF
 MODES := func shift
 .PHONY: check-targets check-targets-negative signoff
@@ -172,13 +175,17 @@ check-targets: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) $(ROUTED_SPEF) $(FINAL_DEF)
 	python3 scripts/check_trunk.py $(FINAL_DEF) || status=1; \
 	python3 scripts/check_threshold.py $(FINAL_DIR)/$(TOP).v || status=1; \
 	$(MAKE) -s check-outline || status=1; \
+	$(MAKE) -s check-spares || status=1; \
 	exit $$status
 
-.PHONY: clock-check check-outline
+.PHONY: clock-check check-outline check-spares
 clock-check:
 	$(call run_clock_check,$(CLOCK_CORNER),$(CLOCK_MODE),$(FINAL_DIR)/$(TOP).odb,$(CLOCK_SPEFS))
 check-outline: $(FLOORPLAN_DIR)/$(TOP).odb
 	$(call run_check,floorplan,$(FLOORPLAN_DIR)/$(TOP).odb,$(FUNC_SDC))
+# The spares as the final layout holds them, after the tree and every repair
+check-spares: $(FINAL_DIR)/$(TOP).odb
+	$(call run_check,final,$(FINAL_DIR)/$(TOP).odb,$(FUNC_SDC))
 
 # Each bad input must fail its check with its own message.
 check-targets-negative: $(FINAL_DIR)/$(TOP).odb $(FINAL_SPEF) $(ROUTED_SPEF) $(FINAL_DEF) $(FLOORPLAN_DIR)/$(TOP).odb
@@ -349,6 +356,18 @@ unit-picture: $(GLOBAL_DIR)/$(TOP).odb
 	  PICTURE_UNITS=$(UNITS_DIR)/units.txt PICTURE_PNG=$(UNITS_DIR)/units.png PICTURE_TITLE="isv after global placement" \
 	  $(PYTHON_EXE) flow/picture_units.py
 
+# Picture of the spares
+# Every spare cell of the final layout in red over the other cells in grey,
+# with the macros. Taps and fillers are left out.
+SPARE_UNITS := $(FINAL_DIR)/spare_units.txt
+.PHONY: spare-picture
+spare-picture: doc/spares.png
+doc/spares.png: $(FINAL_DEF) flow/picture_units.py
+	awk '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } on && $$1 == "-" && $$3 !~ /^(TAPCELL|FILLER)/ \
+	  { print $$2, ($$2 ~ /^spare\./ ? "spare" : "logic") }' $(FINAL_DEF) > $(SPARE_UNITS)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LAYOUT_LEFS)" PICTURE_DEF=$(FINAL_DEF) PICTURE_UNITS=$(SPARE_UNITS) \
+	  PICTURE_PNG=$(abspath $@) PICTURE_TITLE="isv: spare cells of the routed layout" $(PYTHON_EXE) flow/picture_units.py
+
 # Early sign-off of the placed design
 early: $(PLACED_DEF)
 	signoff run signoff/isv.toml --early $(PLACED_DEF)
@@ -370,6 +389,10 @@ check-floorplan-negative: $(FLOORPLAN_DIR)/$(TOP).odb $(PLACED_DIR)/$(TOP).odb
 	sed -e '/$$egress_outputs$$/{/set_output_delay/d}' -e 's/rr_ack_tag\[\*\]/rr_ack_tags[*]/' $(FUNC_SDC) > $(CHECK_DIR)/loose.sdc
 	$(call expect_failure,placed,$(PLACED_DIR)/$(TOP).odb,$(CHECK_DIR)/loose.sdc,matches nothing)
 	$(call expect_failure,placed,$(PLACED_DIR)/$(TOP).odb,$(CHECK_DIR)/loose.sdc,unconstrained endpoints)
+	$(call run_layout,tests/cases/spare_cluster_gone.tcl,$(PLACED_DIR)/$(TOP).odb,$(CHECK_DIR)/spare_cluster_gone)
+	$(call expect_failure,placed,$(CHECK_DIR)/spare_cluster_gone.odb,$(FUNC_SDC),um from every spare cluster)
+	$(call run_layout,tests/cases/spare_floating_input.tcl,$(PLACED_DIR)/$(TOP).odb,$(CHECK_DIR)/spare_floating_input)
+	$(call expect_failure,placed,$(CHECK_DIR)/spare_floating_input.odb,$(FUNC_SDC),B of spare .*c05_nand2_0 is floating)
 
 # Sign-off of the sources and the bench
 ci-signoff:

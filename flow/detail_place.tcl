@@ -21,9 +21,6 @@ report_checks -path_delay max -group_path_count 100 -sort_by_slack -format end >
 
 write_stage
 
-# Netlist for the equivalence check, without the taps, which have no function
-write_verilog -remove_cells $tap_cell $::env(FLOW_OUTPUT).v
-
 # Congestion estimate
 # A trial global route after the checkpoint gives the usage of each layer.
 global_route -allow_congestion -verbose

@@ -22,6 +22,8 @@ COLOURS = {
     "resets": 0x000075,
     "top": 0x808000,
     "none": 0xA9A9A9,
+    "logic": 0xC8C8C8,
+    "spare": 0xFF0000,
 }
 MACRO_COLOUR = 0x202020
 PICTURE_WIDTH = 900

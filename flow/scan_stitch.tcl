@@ -9,9 +9,11 @@ set block [ord::get_db_block]
 # Clock domains
 # A flop belongs to the clock port that its clock pin reaches, and each
 # domain has its own range of chains.
+# Spare flops, added after the stitching, never join a chain.
 set flops [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match $spare_prefix* [$inst getName]]} continue
   set port [clock_port [$inst findITerm CLK]]
   if {![dict exists $scan_chains $port]} {
     error "scan flop [$inst getName] is clocked from '$port', which has no chains"

@@ -70,6 +70,28 @@ set egress_band_width 10.0
 # the constraints of the test ports assume.
 set scan_chains {clk {0 14} pclk {15 15}}
 
+# Spare cells
+# Clusters of spare cells for metal-only ECOs, named spare.cNN_* on the
+# regular grid and spare.eNN_* beside a macro's control pins. The grid's
+# pitch keeps every standard-cell site within spare_reach (um) of a cluster's
+# centre, and a grid cluster within spare_merge of a macro's cluster gives way
+# to it. A cluster holds the gates of spare_cluster (kind and count) and the
+# macros' clusters twice as many gates and spare_edge_flops flops. Every input
+# is tied low by a tie cell of the cluster, at most spare_tie_loads inputs to
+# a tie cell, and every output is left open. The spares are RVT, the
+# threshold of most of the logic.
+set spare_prefix spare.
+set spare_reach 25.0
+set spare_merge 10.0
+set spare_flavor R
+set spare_cluster {
+  INVx2 2 NAND2x1 1 NOR2x1 1 AND2x2 2 OR2x2 1 AOI21x1 1 OAI21x1 1 AO22x1 2 XOR2x1 1 BUFx4 1 SDFHx1 1
+}
+set spare_flop SDFHx1
+set spare_edge_flops 2
+set spare_tie TIELOx1
+set spare_tie_loads 24
+
 # Clock tree
 # The trunk and the upper levels of the tree route on M6 and M7, the layers
 # with the lowest resistance below the mesh. The clock's buffers are SLVT:

@@ -43,6 +43,7 @@ foreach query $queries {
   rename checked_$query $query
 }
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -61,8 +62,38 @@ proc overlaps {a b} {
 }
 
 # Unconstrained endpoints
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
-  fail "check_setup finds unconstrained endpoints, unclocked registers or loops"
+# Each warning of check_setup lists its pins below it. The spare flops'
+# clocks are tied, so their clock pins are unclocked, and nothing else may be
+# listed.
+sta::redirect_string_begin
+set setup_clean [check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
+set setup_report [sta::redirect_string_end]
+set section ""
+set setup_items [dict create]
+foreach line [split $setup_report \n] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^Warning: There (?:are|is) ([0-9]+) (.*)\.$} $line -> count section]} {
+    dict set setup_items $section {}
+  } elseif {[regexp {^\s+(\S+)$} $line -> item] && $section ne ""} {
+    dict lappend setup_items $section $item
+  } else {
+    fail "check_setup line not understood: $line"
+  }
+}
+set spare_clock_pins 0
+dict for {section items} $setup_items {
+  set others [lsearch -all -inline -not -glob $items $spare_prefix*]
+  if {$section eq "unclocked register/latch pins"} {
+    incr spare_clock_pins [expr {[llength $items] - [llength $others]}]
+  } else {
+    set others $items
+  }
+  if {[llength $others]} {
+    fail "check_setup finds [llength $others] $section, among them [lindex $others 0]"
+  }
+}
+if {!$setup_clean && ![dict size $setup_items]} {
+  fail "check_setup fails and lists nothing"
 }
 
 # Macros
@@ -316,6 +347,9 @@ if {$stage eq "placed"} {
         break
       }
       set inst [[lindex $target 3] getInst]
+      if {[string match $spare_prefix* [$inst getName]]} {
+        fail "scan chain $k passes spare flop [$inst getName]"
+      }
       if {[is_synchronizer_cell [$inst getName]]} {
         fail "scan chain $k passes synchronizer flop [$inst getName]"
       }
@@ -343,10 +377,206 @@ if {$stage eq "placed"} {
     fail "$chain_count of 16 scan chains reach their outputs"
   }
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]
+        && ![string match $spare_prefix* [$inst getName]]} {
       fail "scan flop [$inst getName] is on no chain"
     }
   }
+}
+
+# Spare cells
+# Each cluster holds the cells of the recipe, twice the gates beside a
+# macro, with the tie cells that its inputs need. Every input of a spare is
+# tied low by a tie cell of its own cluster and every output is open; gates,
+# tie cells and tie nets are dont_touch, flops are not, and all are fixed in
+# place. Every standard-cell site lies within spare_reach of a cluster's
+# centre, and every macro has its cluster within spare_merge of its control
+# pins.
+proc spare_recipe {factor flops} {
+  global db spare_cluster spare_flop spare_flavor spare_tie spare_tie_loads
+  set recipe [dict create]
+  set inputs 0
+  foreach {kind count} $spare_cluster {
+    set count [expr {$kind eq $spare_flop ? $flops : $count * $factor}]
+    set master ${kind}_ASAP7_75t_$spare_flavor
+    dict set recipe $master $count
+    foreach mterm [[$db findMaster $master] getMTerms] {
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
+        incr inputs $count
+      }
+    }
+  }
+  dict set recipe ${spare_tie}_ASAP7_75t_$spare_flavor [expr {($inputs + $spare_tie_loads - 1) / $spare_tie_loads}]
+  return $recipe
+}
+proc check_spares {} {
+  global block dbu spare_prefix spare_flop spare_flavor spare_tie spare_tie_loads spare_reach spare_merge \
+    spare_edge_flops spare_clock_pins
+  set tie_master ${spare_tie}_ASAP7_75t_$spare_flavor
+  set flop_master ${spare_flop}_ASAP7_75t_$spare_flavor
+  set clusters [dict create]
+  set kinds [dict create]
+  set flops 0
+  set design 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![string match $spare_prefix* $name]} {
+      if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ni {CORE_WELLTAP CORE_SPACER}} {
+        incr design
+      }
+      continue
+    }
+    if {![regexp {^([ce][0-9]+)_[a-z0-9]+_[0-9]+$} [string range $name [string length $spare_prefix] end] -> label]} {
+      fail "spare $name belongs to no cluster"
+      continue
+    }
+    dict lappend clusters $label $inst
+    dict incr kinds $master
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      fail "spare $name is [$inst getPlacementStatus], not fixed"
+    }
+    if {$master eq $flop_master} {
+      incr flops
+      if {[$inst isDoNotTouch]} {
+        fail "spare flop $name is dont_touch, which stops the tree builder"
+      }
+    } elseif {![$inst isDoNotTouch]} {
+      fail "spare $name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      set net [$iterm getNet]
+      set pin "[$mterm getName] of spare $name"
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {$master eq $tie_master} {
+          if {$net eq "NULL"} {
+            fail "$pin drives nothing"
+            continue
+          }
+          if {![$net isDoNotTouch]} {
+            fail "tie net [$net getName] is not dont_touch"
+          }
+          set loads [expr {[llength [$net getITerms]] - 1}]
+          if {$loads > $spare_tie_loads || [llength [$net getBTerms]]} {
+            fail "tie net [$net getName] has $loads loads and [llength [$net getBTerms]] ports"
+          }
+          foreach load [$net getITerms] {
+            if {$load ne $iterm && ![string match $spare_prefix${label}_* [[$load getInst] getName]]} {
+              fail "$pin ties [[$load getInst] getName], outside its cluster"
+            }
+          }
+        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          fail "$pin is connected to [$net getName], not open"
+        }
+        continue
+      }
+      if {$net eq "NULL"} {
+        fail "$pin is floating"
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tie_master
+          || ![string match $spare_prefix${label}_* [[$driver getInst] getName]]} {
+        fail "$pin is on [$net getName], not tied by its cluster"
+      }
+    }
+  }
+  if {![dict size $clusters]} {
+    fail "the layout has no spare cells"
+    return
+  }
+  if {$spare_clock_pins != $flops} {
+    fail "check_setup lists $spare_clock_pins unclocked spare flops of $flops"
+  }
+
+  # Recipes and centres
+  set centres {}
+  set edges {}
+  set total 0
+  dict for {label members} $clusters {
+    set edge [string match e* $label]
+    set wanted [expr {$edge ? [spare_recipe 2 $spare_edge_flops] : [spare_recipe 1 1]}]
+    set held [dict create]
+    set sx 0.0
+    set sy 0.0
+    foreach inst $members {
+      dict incr held [[$inst getMaster] getName]
+      set box [$inst getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    foreach master [lsort -unique [concat [dict keys $wanted] [dict keys $held]]] {
+      set want [expr {[dict exists $wanted $master] ? [dict get $wanted $master] : 0}]
+      set have [expr {[dict exists $held $master] ? [dict get $held $master] : 0}]
+      if {$want != $have} {
+        fail "spare cluster $label holds $have $master, not $want"
+      }
+    }
+    set centre [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}] $label]
+    lappend centres $centre
+    if {$edge} {
+      lappend edges $centre
+    }
+    incr total [llength $members]
+  }
+  puts [format "spares: %d cells in %d clusters (%d beside macros), %.2f%% of the %d other cells placed" \
+    $total [dict size $clusters] [llength $edges] [expr {100.0 * $total / $design}] $design]
+  puts "spares by kind: [join [lmap {master count} [lsort -stride 2 -index 0 $kinds] { string cat "$master $count" }] {, }]"
+
+  # Every site within reach
+  set worst 0.0
+  set worst_site {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [expr {$dbu / 2}]} {
+      set nearest 1e18
+      foreach centre $centres {
+        set d [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+        if {$d < $nearest} {
+          set nearest $d
+        }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_site [list $x $y]
+      }
+    }
+  }
+  set worst [expr {$worst / $dbu}]
+  puts [format "spares: the farthest site, at (%.2f, %.2f), is %.2f um from a cluster's centre" \
+    [um [lindex $worst_site 0]] [um [lindex $worst_site 1]] $worst]
+  if {$worst > $spare_reach} {
+    fail [format "the site at (%.2f, %.2f) is %.2f um from every spare cluster, over %.1f um" \
+      [um [lindex $worst_site 0]] [um [lindex $worst_site 1]] $worst $spare_reach]
+  }
+
+  # A cluster beside each macro's control pins
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      if {![regexp {clk|^ce_in$|^we_in$} [[$iterm getMTerm] getName]]} continue
+      set pin [$iterm getBBox]
+      lappend xs [expr {([$pin xMin] + [$pin xMax]) / 2.0}]
+      lappend ys [expr {([$pin yMin] + [$pin yMax]) / 2.0}]
+    }
+    set px [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set py [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set nearest 1e18
+    foreach centre $edges {
+      set nearest [expr {min($nearest, hypot($px - [lindex $centre 0], $py - [lindex $centre 1]))}]
+    }
+    if {$nearest > $spare_merge * $dbu} {
+      fail [format "macro %s has no macro cluster within %.1f um of its control pins" [$inst getName] $spare_merge]
+    }
+  }
+}
+if {$stage in {placed final}} {
+  check_spares
 }
 
 if {$failures} {

@@ -10,6 +10,9 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICG")
 TOKEN = re.compile(r"\\\S+|[\w$']+|\S")
+# Spare cells, named after the layout flow's spare_prefix, come in after the
+# stitching and stay off the chains.
+SPARE = re.compile(r"^\\?spare\.")
 
 
 class Netlist:
@@ -211,6 +214,8 @@ def main():
         if not flops:
             sys.exit(f"chain {chain} holds no flops")
         for flop in flops:
+            if SPARE.match(flop):
+                sys.exit(f"chain {chain} passes spare flop {flop}")
             if flop in placed:
                 sys.exit(f"flop {flop} is on chains {placed[flop]} and {chain}")
             placed[flop] = chain
@@ -220,10 +225,12 @@ def main():
               f"from {flops[0]} to {flops[-1]}")
 
     # Scan flops off the chains
-    missing = [name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master) and name not in placed]
+    missing = [name for name, (master, _) in netlist.cells.items()
+               if SCAN_FLOP.match(master) and name not in placed and not SPARE.match(name)]
+    spares = sum(1 for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master) and SPARE.match(name))
     if missing:
         sys.exit(f"{len(missing)} scan flops are on no chain, among them {missing[0]}")
-    print(f"scan chains: {len(placed)} flops on {arguments.chains} chains")
+    print(f"scan chains: {len(placed)} flops on {arguments.chains} chains, {spares} spare flops off them")
 
     with open(arguments.output, "w") as output:
         output.write("\n".join(lines) + "\n")
