@@ -564,12 +564,18 @@ foreach pair $macro_gates {
 # buffer in front of each tap whose registers are early, round by round,
 # until each tap's mean arrival is near the latest one of the first round.
 # The short nets between these buffers and the tap are local wiring and do
-# not take the trunk's rule.
+# not take the trunk's rule. The taps on the south branch's repeaters count
+# south_branch_lag later than their estimate, as the routed wires show.
 set_propagated_clock [all_clocks]
 set target ""
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   estimate_parasitics -placement
   set means [tap_means $tap_nets]
+  foreach tap_net [dict keys $means] {
+    if {[dict get $feeder [string range $tap_net 9 end]] in $south_branch_repeaters} {
+      dict set means $tap_net [expr {[dict get $means $tap_net] + $south_branch_lag}]
+    }
+  }
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   if {$target eq ""} {
     set target $latest

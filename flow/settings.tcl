@@ -123,6 +123,14 @@ set balance_step 18
 set balance_rounds 10
 set clock_gate_slew 50
 set tap_load_buffer BUFx12_ASAP7_75t_SL
+# On sign-off's extraction of the routed wires, the taps of the south
+# branch's repeaters (east and east_far) came out 13 to 25 ps after their
+# estimate on placement, and the others 2 to 9 ps after it, in R6 and in the
+# trials R7a and R7b. The tap balance counts them this much later, so that
+# it gives them no buffer that the routed wires make up for: the insertion
+# at SS fell from 344.8 to 334.7 ps (R7b to R7).
+set south_branch_repeaters {east east_far}
+set south_branch_lag 10
 
 # Timing repair
 # Every repair from the clock tree on aims setup at 45 ps of slack. Without
