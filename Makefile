@@ -326,7 +326,7 @@ record-tables-negative:
 signoff: $(FINAL_GDS) $(FINAL_SPEF) $(ROUTED_SPEF)
 	@status=0; \
 	$(MAKE) -s check-targets check-targets-negative || status=1; \
-	$(MAKE) -s scan-shift scan-shift-negative reset-x reset-x-negative || status=1; \
+	$(MAKE) -s scan-shift scan-shift-negative scan-chains-spare-negative reset-x reset-x-negative || status=1; \
 	$(MAKE) -s equivalence-final equivalence-final-negative || status=1; \
 	$(MAKE) -s path-tables record-tables-negative || status=1; \
 	$(MAKE) -s views check-views check-views-negative || status=1; \
@@ -393,6 +393,17 @@ check-floorplan-negative: $(FLOORPLAN_DIR)/$(TOP).odb $(PLACED_DIR)/$(TOP).odb
 	$(call expect_failure,placed,$(CHECK_DIR)/spare_cluster_gone.odb,$(FUNC_SDC),um from every spare cluster)
 	$(call run_layout,tests/cases/spare_floating_input.tcl,$(PLACED_DIR)/$(TOP).odb,$(CHECK_DIR)/spare_floating_input)
 	$(call expect_failure,placed,$(CHECK_DIR)/spare_floating_input.odb,$(FUNC_SDC),B of spare .*c05_nand2_0 is floating)
+	$(call run_layout,tests/cases/spare_on_chain.tcl,$(PLACED_DIR)/$(TOP).odb,$(CHECK_DIR)/spare_on_chain)
+	$(call expect_failure,placed,$(CHECK_DIR)/spare_on_chain.odb,$(FUNC_SDC),passes spare flop)
+
+# The scan shift's chain tracing on a netlist with a spare flop stitched into
+# chain 7, which must fail
+.PHONY: scan-chains-spare-negative
+scan-chains-spare-negative: $(PLACED_NETLIST)
+	@mkdir -p $(SHIFT_DIR)/spare
+	@python3 tests/cases/spare_on_chain.py $(PLACED_NETLIST) $(SHIFT_DIR)/spare/isv.v --chain 7 --position 500 \
+	  --models $(CELL_MODELS) $(MACRO_MODELS)
+	@$(call expect_bad_run,$(call TRACE_CHAINS,$(SHIFT_DIR)/spare/isv.v,$(SHIFT_DIR)/spare/chains.txt),$(SHIFT_DIR)/spare/chains.log,chain 7 passes spare flop)
 
 # Sign-off of the sources and the bench
 ci-signoff:
