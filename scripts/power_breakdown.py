@@ -13,7 +13,7 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 MACRO_CLOCKS = {"clk": "ce_in", "rclk": "ren_in", "wclk": "wen_in"}
 REPAIR_PREFIXES = ["rebuffer", "load_slew", "hold", "input", "output"]
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
-KINDS = ["macros' own", "registers", "clock gates", "clock tree", "combinational and buffers"]
+KINDS = ["macros' own", "registers", "clock gates", "clock tree", "combinational and buffers", "spares"]
 UNGATED = 0.999
 QUIET_LIMITS = [0.05, 0.01]
 SMALL_GATE = 4
@@ -326,6 +326,11 @@ def is_and(cell):
     return cell_base(cell).startswith("AND2")
 
 
+# Spare cells, named after the layout flow's spare_prefix: tied and unused,
+# so they draw leakage only, and their flops are no registers of the design.
+SPARE_PREFIX = "spare."
+
+
 def named_unit(instance):
     return instance.split(".")[0] if "." in instance else None
 
@@ -563,6 +568,8 @@ def load_design(arguments):
     def kind_of(name, cell):
         if name not in netlist.cells:
             return "physical"
+        if name.startswith(SPARE_PREFIX):
+            return "spares"
         if is_macro(cell):
             return "macros' own"
         if is_gate(cell) or name in design.gate_ands:
