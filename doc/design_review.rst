@@ -253,3 +253,46 @@ later, with how the specification avoids it and the run that covers it.
        gates have no test control and that the macros' contents are not
        kept across a scan test, as with the free clock before.
      - specification, sections Memories and state, Clocks and Scan
+   * - L6
+     - Found in the review of release 1.2's layout. The layout had no spare
+       cells, so a fix after the base masks are made, such as the test
+       control that the SRAM clock gates lack, could not be made in metal
+       alone and needed a new placement.
+     - medium
+     - From release 1.3 on, 806 spare cells in 41 clusters: 31 on a grid
+       that keeps every standard-cell site within 25 um of a cluster's
+       centre, and 10 of twice the gates beside the macros' clock and enable
+       pins (specification, section Spare cells). The floorplan check holds
+       their count, kinds, ties and spacing on the placed and the final
+       layout (a layout with a cluster taken out, and one with a spare input
+       floating, must fail it).
+     - ``make check-floorplan``, ``check-floorplan-negative`` and
+       ``check-targets``; run R7
+   * - E4
+     - Found in the review of the spares plan. A spare scan flop with a tied
+       clock stops the scan stitching, which runs right after global
+       placement. Added after the stitching it fails the floorplan check (a
+       flop on no chain) and the scan shift's chain tracing, and made
+       dont_touch it stops the tree builder.
+     - medium
+     - The spares go in after the stitching and the detailed placement,
+       their flops without dont_touch; the stitching, the floorplan check's
+       chain walk and the chain tracing leave ``spare.*`` flops out by name,
+       and fail if a chain passes one (a spare flop stitched into a chain
+       must fail both).
+     - ``make check-floorplan-negative`` and ``scan-chains-spare-negative``;
+       the tree stage of run R7
+   * - E5
+     - Found in the same review. The plan listed MUX2, which the kit does
+       not have, so the spare stage would stop on that master. Gating an
+       SRAM clock after its AND gate would add about 41 ps to the SRAM clock
+       paths at SS, taking them from 328 ps towards 350. A clock gate needs
+       an AND2 and an inverted ``scan_en`` at each site, and the four
+       register-file gates stand together.
+     - low
+     - AO22 in place of MUX2. The clusters beside the macros' control pins
+       hold twice the gates, four AND2 and four inverters among them; the
+       tracker's and the slot-pointer RAM's clusters stand beside their
+       clock pins, two gates each. A gate on ``scan_en`` goes ahead of the
+       latch, on the enable, which adds nothing to the clock path.
+     - specification, section Spare cells; run R7

@@ -4,7 +4,8 @@ Macaque-ISV integration
 Macaque-ISV checks the sequence numbers of the order-entry messages that come
 from the TCP offload engine and passes them on in order. The exchange gateway
 chip holds two of them. Each is a hard block, laid out flat on ASAP7 at
-800 MHz with about 90,000 routed cells and ten SRAM macros (run R6), and the
+800 MHz with about 90,000 routed cells, 806 spare cells and ten SRAM macros
+(run R7), and the
 chip sees it only through its views. The block has two clocks, ``clk`` for the
 message path and ``pclk`` for its APB host port, and a reset for each.
 
@@ -70,7 +71,7 @@ tool writes the setup and hold arcs with the derates, but its clock-to-output
 and clock-tree arcs come out without them. The build therefore times each
 output and each clock tree with and without the derates and scales those
 tables by the ratio (2,756 tables at each corner in the views built from run
-R6). Each clock-to-output arc has a late and an early group, and the early one
+R7). Each clock-to-output arc has a late and an early group, and the early one
 carries an ``sdf_cond``.
 
 A chip that times the block through a model must give the ``isv`` cell a
@@ -94,11 +95,11 @@ difference may exceed 2 ps. ``rst_n`` and ``presetn`` have no clock in
 flat timing, so they are not compared.
 
 ======  ========================  ============================================
-Corner  Ports compared            Largest difference (views built from run R6)
+Corner  Ports compared            Largest difference (views built from run R7)
 ======  ========================  ============================================
-SS      628 inputs, 687 outputs   -1.07 ps, ``out_data[334]``, output setup
-TT      628 inputs, 687 outputs   -0.75 ps, ``out_data[423]``, output setup
-FF      628 inputs, 687 outputs   -0.80 ps, ``out_data[423]``, output setup
+SS      628 inputs, 687 outputs   -1.05 ps, ``out_data[326]``, output setup
+TT      628 inputs, 687 outputs   -0.73 ps, ``out_data[415]``, output setup
+FF      628 inputs, 687 outputs   -0.78 ps, ``out_data[58]``, output setup
 ======  ========================  ============================================
 
 Outline and pins
@@ -122,7 +123,8 @@ southwest corner   ``clk`` at x 8.028, ``rst_n`` at x 8.124    2      M5     on 
 =================  ==========================================  =====  =====  =====================
 
 The pin counts, layers and positions are those of the views built from run
-R6, which are release 1.1's and run R4's: the floorplan places every pin
+R7, which are release 1.1's and run R4's (release 1.3's LEF is release
+1.2's): the floorplan places every pin
 where release 1.1 put it. On the west edge ``in_data`` takes y = 4 to 102 um and the other
 ingress pins y = 90 to 116 um. On the east edge ``out_data`` spreads over the
 whole height, with the other egress pins at y = 91 to 112 um. On the north
@@ -153,7 +155,7 @@ VDD    35      1.6 um    6.25 um   x = 9.285 um      x = 221.785 um     2.151 to
 VSS    36      1.6 um    6.25 um   x = 6.16 um       x = 224.91 um      2.151 to 161.469
 =====  ======  ========  ========  ================  =================  ===============
 
-The figures come from the LEF of the views built from run R6. The VDD and VSS
+The figures come from the LEF of the views built from run R7. The VDD and VSS
 straps alternate, 3.125 um apart.
 
 The drop analysis of the block fed each rail at bumps on a 50 um grid, with
@@ -180,56 +182,57 @@ Power on the bench's workload, per instance:
 ======  ============  ============  ==========
 Corner  Total         Macros        Source
 ======  ============  ============  ==========
-SS      61.6 mW       32.1 mW       run R6
-TT      66.3 mW       32.1 mW       run R6
-FF      77.0 mW       32.1 mW       run R6
+SS      61.9 mW       32.1 mW       run R7
+TT      66.4 mW       32.1 mW       run R7
+FF      77.1 mW       32.1 mW       run R7
 ======  ============  ============  ==========
 
 Release 1.1 drew 85.7 mW at TT on the same workload. Release 1.2 clocks each
-SRAM only in the cycles that access it, which takes 19.4 mW off. At 0.70 V
-the typical figure is about 95 mA per instance. The models give the leakage
-of the block as 2.48 mW at SS, 1.47 mW at TT and 1.41 mW at FF (the views
-built from run R6). The SS and FF rows are sign-off's power check
+SRAM only in the cycles that access it, which takes 19.4 mW off; release
+1.2 drew 66.3 mW (run R6), and release 1.3's spares add 0.1 uW of leakage.
+At 0.70 V the typical figure is about 95 mA per instance. The models give the leakage
+of the block as 2.61 mW at SS, 1.49 mW at TT and 1.42 mW at FF (the views
+built from run R7). The SS and FF rows are sign-off's power check
 run at those corners on the same workload (``signoff run signoff/isv.toml
 --only power -D power_corner=SS``, and FF). The macros' power is the same at
 every corner, since they have typical views only.
 
 The static drop is at most 2.5% per rail, and the block alone takes 1.14% on
-VDD and 1.06% on VSS (7.97 mV and 7.45 mV at 0.70 V, run R6, worst at the
+VDD and 1.07% on VSS (7.98 mV and 7.46 mV at 0.70 V, run R7, worst at the
 tracker RAM) with its feed points as above. The drop in the chip from the
 bumps to the straps adds to this. If the chip keeps the limit of 2.5% at the
-cells of the block, the chip may take 1.36% on VDD (9.5 mV) and 1.44% on VSS
-(10.1 mV).
+cells of the block, the chip may take 1.36% on VDD (9.5 mV) and 1.43% on VSS
+(10.0 mV).
 
 Clocks
 ------
 
 ``clk`` enters at the southwest corner. Its tree clocks the registers and,
 through a clock gate at each SRAM clock pin, the SRAMs. ``pclk`` enters on
-the north edge at x = 29.724 um (the views built from run R6, as in release
+the north edge at x = 29.724 um (the views built from run R7, as in release
 1.1, whose notes gave 30.684 um in error) beside the APB pins and has its
 own small tree. The clock tree of the chip ends at each pin.
 
 The insertion delay below runs from the pin to the register clock pins. It
 comes from the models' ``max_clock_tree_path`` and ``min_clock_tree_path``
 arcs for the rising edge, with the derates of each corner and no slew at the
-pin (the views built from run R6).
+pin (the views built from run R7).
 
 ======  ===========  ===========  ============  ============
 Corner  ``clk`` max  ``clk`` min  ``pclk`` max  ``pclk`` min
 ======  ===========  ===========  ============  ============
-SS      302.0 ps     209.8 ps     81.6 ps       60.2 ps
-TT      233.7 ps     159.6 ps     60.9 ps       46.7 ps
-FF      209.5 ps     131.5 ps     53.6 ps       39.4 ps
+SS      307.6 ps     204.8 ps     82.8 ps       60.0 ps
+TT      232.6 ps     156.4 ps     62.0 ps       46.3 ps
+FF      205.1 ps     129.5 ps     54.4 ps       38.9 ps
 ======  ===========  ===========  ============  ============
 
 In the same models the delays grow with the slew at the pin, by about 13 ps
 at SS for a 40 ps slew. The clock check of the project measures the whole
 tree of ``clk``, the SRAM clock pins included, on two extractions of the
-routed wires: sign-off's (OpenROAD's, from the DEF) reads 328.0 ps at SS,
-251.9 ps at TT and 223.2 ps at FF, and the layout tool's 328.4, 250.1 and
-221.3 ps, against a target of 350 ps (run R6). The worst clock slew is
-54.3 ps at SS on sign-off's and 52.6 ps on the layout tool's, against
+routed wires: sign-off's (OpenROAD's, from the DEF) reads 334.7 ps at SS,
+253.6 ps at TT and 224.6 ps at FF, and the layout tool's 334.1, 249.1 and
+217.0 ps, against a target of 350 ps (run R7). The worst clock slew is
+54.4 ps at SS on sign-off's and 52.8 ps on the layout tool's, against
 60 ps. The trunk is
 routed at the minimum width, where the two extractions agree; sign-off's
 prices wider wire at the minimum width's resistance, five times the kit's
@@ -331,7 +334,10 @@ Scan
 Scan uses 16 chains of scan flops, and each chain holds the flops of one
 clock. A scan flop passes its data inverted, so a chain with an odd
 number of flops inverts. The lengths and the inversions were found by the
-scan shift check on runs R3 to R6.
+scan shift check on runs R3 to R7. The 51 spare flops (section Spare cells)
+are scan flops on no chain, with clock, data, scan input and scan enable
+tied low; a pattern generator for the chip should leave the cells named
+``spare.*`` out, since their tied inputs make their faults untestable.
 
 ===========  =======  ==================  ============
 Chains       Clock    Flops each          Inverts
@@ -373,6 +379,25 @@ are equal at each corner. The clock tree of the chip should reach both
 ports of each instance about one insertion delay later (from the table in
 Clocks). The same holds for ``pclk``.
 
+Spare cells
+-----------
+
+From release 1.3 on the block carries 806 spare cells for metal-only ECOs,
+in 41 clusters: 31 on a grid that keeps every standard-cell site within
+25 um of a cluster, and 10 of twice the gates beside the macros' clock and
+enable pins (run R7; the Macaque-ISV specification, section Spare cells,
+gives their kinds). They are in the netlist as cells named ``spare.*``,
+every input tied low through a TIELOx1 of their cluster and every output
+open, so they have no function in the chip and draw 0.1 uW of leakage at TT.
+
+Release 1.3 (run R7) is the base of the ECOs that follow it. A metal-only
+ECO uses spare cells alone and keeps 1.3's cells in their places, its pins
+and outline, and, as planned, its metal from M6 to M9 (the clock trunk and
+the supply mesh); the chip then receives the same LEF and pins with a new
+GDS, netlist, SPEF and timing views.
+Release 1.2 stays buildable from commit 7e0e0fb, and 1.3's routed database
+is rebuilt exactly from its release commit, so each ECO can start from it.
+
 Weak points
 -----------
 
@@ -380,17 +405,17 @@ These points are open, and each one bears on the chip:
 
 * The SRAM macros have typical timing views only. They are derated by 10%,
   so the margins on macro paths are estimates.
-* Hold at the fast corner has 14.1 ps of slack and setup at the slow corner
-  122.6 ps (run R6). The clock slew at ``clk`` and the derates of the chip
+* Hold at the fast corner has 14.2 ps of slack and setup at the slow corner
+  178.7 ps (run R7). The clock slew at ``clk`` and the derates of the chip
   should stay within what the block was timed with, and hold across the edge
   of the block should be checked in flat timing with the netlist and the
   SPEF.
 * The sign-off's DRC deck samples 79 of the die's 391 windows a run. On
-  release 1.2's layout it has read the default draw's 79 windows and found
-  no violation (run record R6); the other 312 have not been checked against
-  the deck on this layout. On release 1.1's layout nine seeds read 299.
+  release 1.3's layout the default draw and further seeds read the windows
+  that run record R7 lists, with no violation; the others have not been
+  checked against the deck on this layout.
 * The sign-off's RTL-to-layout comparison rests on 20,000 random cycles for
-  96 of its 57,830 compare points, the CRC outputs (run R6). The project's own
+  96 of its 57,830 compare points, the CRC outputs (run R7). The project's own
   equivalence check proves the routed netlist equal to the RTL in full.
 * The gap-tracking window is kept in flops, not in the tracker RAM. Its flops
   and their logic take 12,329 cells and 2,812 um2, 29% of the synthesized cell
@@ -398,8 +423,10 @@ These points are open, and each one bears on the chip:
   section Memories and state.
 * The SRAMs' clock gates (release 1.2) have no test control, so a scan test
   may write the SRAMs with shifted data, and their contents are not kept
-  across it. This is as with the free SRAM clocks of earlier releases.
+  across it. This is as with the free SRAM clocks of earlier releases. The
+  spares of release 1.3 are there for a metal-only ECO that holds the SRAM
+  clocks off while ``scan_en`` is high; it is not made yet.
 * The LEFs of ASAP7 have no antenna rules, and the sign-off of the block
-  found its antenna check not applicable (run R6). The abstract therefore gives no
+  found its antenna check not applicable (run R7). The abstract therefore gives no
   antenna area on its pins, so a chip checked against antenna rules must check
   the nets that cross the edge of the block in the merged GDS.

@@ -831,9 +831,12 @@ tree at each corner and mode on both extractions of the routed wires.
 
 Each tap whose registers are 18 ps or more early gets a small delay buffer
 in front of it, round by round, until its mean arrival is near the latest
-tap's, on wires estimated from placement. The ECO then gives another to each
-tap that is still 36 ps or more early on sign-off's extraction of the routed
-wires. Clock gates are ICGx1 cells from synthesis, split so that each drives
+tap's, on wires estimated from placement. The taps of the south branch (the
+east band's two repeaters) count 10 ps later than their estimate there: on
+sign-off's extraction of the routed wires they came out 13 to 25 ps after
+it and the other taps 2 to 9 ps after it (runs R6 and R7). The ECO then
+gives another to each tap that is still 36 ps or more early on sign-off's
+extraction of the routed wires. Clock gates are ICGx1 cells from synthesis, split so that each drives
 at most 8 registers within 12 um, and the ECO gives a gate whose registers
 see more than 50 ps of slew at the slow corner, on either extraction, the
 ICGx2 of its threshold.
@@ -920,6 +923,139 @@ their latches are not scan flops, so in shift mode a macro is clocked and
 written whenever the shifted values happen to enable it. The macros' contents
 are therefore not kept across a scan test, as with a free clock before.
 
+The spare flops (section Spare cells) are scan flops too, but they come in
+after the stitching and stay off the chains, with every input tied low; the
+chain checks leave them out by name.
+
+Spare cells
+-----------
+
+After release, the block is mended by metal-only ECOs on the masks already
+made, so its layout carries spare cells from release 1.3 on. They are
+grouped in clusters, each with the gates that the late fixes of a block
+like this one take, and every input is tied low through a tie cell of its
+own cluster, with every output open. Their names start with ``spare.``: the
+grid's clusters are ``spare.c00`` to ``spare.c30`` and the macros'
+``spare.e00`` to ``spare.e09``.
+
+===========  =====  ======  ==================================================
+Cell         Grid   Macro   Kept for
+===========  =====  ======  ==================================================
+INVx2        2      4       an inverted condition or enable; ``scan_en``
+                            inverted for a gate on it
+NAND2x1      1      2       a gate or a condition, either polarity
+NOR2x1       1      2       the same, with the other polarity
+AND2x2       2      4       a gate on an enable, such as a clock gate's enable
+OR2x2        1      2       an added condition
+AOI21x1      1      2       a condition added to a term that exists, inverted
+OAI21x1      1      2       the same, with the other polarity
+AO22x1       2      4       a select between two fields (the kit has no MUX2)
+XOR2x1       1      2       an inversion under control, or a compare bit
+BUFx4        1      2       a long new net
+SDFHx1       1      2       a new state bit
+TIELOx1      2      3       ties, at most 24 inputs each
+total        16     31
+===========  =====  ======  ==================================================
+
+The spares are RVT, the threshold of most of the logic. A spare flop is a
+scan flop, so that it can join a chain by a metal change, but it stays off
+the chains as built.
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+The rows of the core cover 23,716 um2 of standard-cell area (2,810 rows,
+1,626,580 sites of 0.054 by 0.27 um): the core's 35,544 um2 less the macros
+and their 2 um keep-outs. A change after release needs a spare within a
+short wire of the logic that it mends, which we take as 25 um. A square grid
+of pitch p puts every point within p/sqrt(2) of a grid point, so p may be up
+to 25 x sqrt(2) = 35.4 um: 223.13 / 35.4 rounds up to 7 columns and
+159.30 / 35.4 to 5 rows, a pitch of 31.88 by 31.86 um, and every point within
+22.5 um of a grid point. Of the 35 grid points, 8 fall on a macro or its
+keep-out and move to the nearest site (into the hold row's channels and
+beside the digest ring), and 5 lie within 10 um of a macro's cluster and
+give way to it. One more cluster stands in the digest ring's channel at
+(194.4, 134.3) um, where a site was still 25.5 um from every cluster. That
+makes 31 grid clusters, 727 um2 of rows each.
+
+Each macro has a cluster of twice the gates and two flops beside its pin
+edge, level with its clock and enable pins, since the control logic around
+a macro (its enables, its clock gate, its address and write selects) takes
+most late fixes. The four hold macros' clusters stand at the top of their
+pin edges, west of each macro; the digest ring's at the top of theirs; the
+tracker's and the slot-pointer RAM's east of them, in stage T.
+
+The 31 grid clusters of 16 cells and the 10 macro clusters of 31 make 806
+cells, 1.06% of the 76,347 other cells placed (run R7).
+
+Where the clusters stand
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid takes no account of the units, so each band gets clusters by its
+area. By the cells within 8 um of each cluster on run R7's layout (cells
+without a unit's name, mostly buffers, aside):
+
+===============================================  =============================
+Band and units                                   Clusters
+===============================================  =============================
+west, south: ingress, hold allocation, length    c02, c03, c09, c10, c14
+table
+west, north: APB host and counters               c17, c26, e08 (beside the
+                                                 slot-pointer RAM)
+beside the tracker RAM: stage T                  e09
+hold row's channels: hold and repair buffers     c00, c07 (first channel, with
+of the macro inputs                              the clock trunk's riser), c04,
+                                                 c11, c01, c08; e04 to e07 at
+                                                 the macros' control pins
+north, west of the middle: resend requester      c27, c28
+middle band: window flops and tracker logic      c12, c15, c18 to c21, c24,
+                                                 c29, c30, e00, e01
+east: CRC and digest unit                        c05, c06, c13, c16, c22, c23,
+                                                 e02, e03
+east edge: egress                                c25
+===============================================  =============================
+
+``doc/spares.png`` shows them on run R7's layout.
+
+How the flow adds them
+~~~~~~~~~~~~~~~~~~~~~~
+
+A stage of its own, ``flow/spares.tcl``, adds the spares once the placement
+is legal: after global placement and scan stitching, so that the placer
+spreads no logic around them and no chain takes them, and after detailed
+placement, so that the design's own cells keep the places that they had
+without spares (run R7's detailed placement gives the same slack as R6's,
+-35.5 ps). It finds free sites by reading which sites the placed cells
+cover, row by row, puts each spare on the free sites nearest its cluster's
+centre, and fixes it there, so that no later legalization moves it. Each
+cluster's inputs are shared out among its tie cells, at most 24 to a tie
+cell, and every output is left open.
+
+Gates, tie cells and tie nets are dont_touch, so the repairs after the tree
+and in the ECO neither buffer, resize nor remove them. The flops are not
+dont_touch, since the tree builder stops on a dont_touch flop; their clock,
+data, scan input and scan enable are tied low, so no repair times them, and
+the final layout's check finds them as they were placed. The scan stitching
+runs before the spares exist and also leaves any ``spare.*`` flop out by
+name, and the chain checks (the floorplan check's walk of each chain and the
+scan shift's chain tracing) leave them out by name too, failing if a chain
+passes one.
+
+The floorplan check holds the spares on the placed layout in CI and on the
+final layout in ``make check-targets``: each cluster's cells by kind and
+count, every input on a tie net driven by a tie cell of its own cluster
+with at most 24 loads, every output open, gates, tie cells and tie nets
+dont_touch and the flops not, every spare fixed, every standard-cell site
+within 25 um of a cluster's centre, and each macro with a macro cluster
+within 10 um of its clock and enable pins. check_setup lists the spare
+flops' clock pins as unclocked, and the check allows those and nothing
+else. A layout with one grid cluster taken out, and one with a spare's
+input left floating, must fail it.
+
+On run R7's layout the farthest standard-cell site, at (35.66, 97.88) um in
+the west band, is 23.74 um from a cluster's centre, and each cluster's
+cells lie within 3.0 um of its centre.
+
 Size
 ----
 
@@ -962,6 +1098,9 @@ with the take-over rule            56,261 synthesized, 18,666 registers;
 with every cell named after its    55,979 synthesized, 18,666 registers;
 unit                               75,771 placed and 89,902 routed, without
                                    the tap and fill cells (run R4)
+with the SRAM clock gates and the  55,949 synthesized; 76,347 placed and
+spare cells                        90,320 routed, without the tap and fill
+                                   cells and the 806 spare cells (run R7)
 =================================  ==========================================
 
 Eight entries is the accepted setting nearest the planned size, and the
@@ -978,9 +1117,11 @@ Known risks
 * The window-advance loop in stage T must close in one cycle under the aging
   derate, with the forwarding mux in it.
 * The insertion delay from the corner clock pin is tight with 60 ps slews
-  and the trunk held to M6 and M7. Run R6 meets the target with 21.6 ps to
+  and the trunk held to M6 and M7. Run R7 meets the target with 15.3 ps to
   spare at SS on the worse of the two extractions of the routed wires, and
-  the slew limit with 5.7 ps.
+  the slew limit with 5.6 ps. The tree builder's trees below the taps change
+  with any change of the database: the spares alone moved the insertion by
+  up to 17 ps in the trials of run R7.
 * The two 512-bit buses to and from the hold macros and the in-order bus from
   stage T to the merge cross the core and may crowd the routing around the
   hold row.

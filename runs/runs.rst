@@ -17,6 +17,7 @@ R3   4c6dea1  GDS, full sign-off  +51.8     0         +7.6       0         0    
 R4   81893dd  GDS, full sign-off  +38.5     0         +11.4      0         0    23,081      plan from the data flow; default draw
 R5   0007eb4  GDS, full sign-off  +79.5     0         +13.2      0         0    23,297      trunk for sign-off's extraction
 R6   f9c5a30  GDS, full sign-off  +122.6    0         +14.1      0         0    23,383      SRAM clock gates; 66.3 mW at TT
+R7   f4fee5b  GDS, full sign-off  +178.7    0         +14.2      0         0    23,453      806 spare cells; south branch's balance
 ===  =======  ==================  ========  ========  =========  ========  ===  ==========  ======================================
 
 From R1 on, slack is sign-off's, with extracted parasitics and propagated
@@ -35,9 +36,10 @@ to T8 on three draws each and the clock tree's trials),
 ``r5_clock_extraction.rst`` (R5, with the comparison of the two extractions
 with a hand calculation, the clock trials A1 to A7 and the DRC windows read),
 ``r6_power.rst`` (R6, with the power breakdown by unit, kind and cause, and
-the trials R6a to R6j). ``signoff.csv`` holds the figures of R6 that the
+the trials R6a to R6j), ``r7_spares.rst`` (R7, the spare cells, with the
+trials R7a to R7e and the DRC windows read). ``signoff.csv`` holds the figures of R7 that the
 sign-off command compares later runs with; ``signoff run signoff/isv.toml
 --record`` wrote it.
 ``release_1.0.rst`` records the release of R4's layout as 1.0 (commit
 d28a3c0), ``release_1.1.rst`` that of R5's as 1.1, ``release_1.2.rst``
-that of R6's as 1.2.
+that of R6's as 1.2, ``release_1.3.rst`` that of R7's as 1.3.

@@ -2,16 +2,16 @@ name,figure,value
 isv,bench_cycles,120333
 isv,bench_inorder_latency_cycles,4
 isv,bench_messages_per_kcycle,1000
-isv,cell_area_um2,14191.7
+isv,cell_area_um2,14262
 isv,core_area_um2,35544.3
 isv,die_area_um2,37215
 isv,excepted_endpoints,2504
 isv,exceptions,20
-isv,hold_slack_ns,0.014063
+isv,hold_slack_ns,0.014239
 isv,max_delays_ns,1.25
 isv,period_ns,1.25
-isv,power_mw,66.2594
-isv,setup_slack_ns,0.122637
+isv,power_mw,66.3657
+isv,setup_slack_ns,0.178684
 isv,synth_cells,55949
 isv,timed_endpoints,85289
-isv,wire_length_um,651057
+isv,wire_length_um,651386
