@@ -411,9 +411,10 @@ These points are open, and each one bears on the chip:
   of the block should be checked in flat timing with the netlist and the
   SPEF.
 * The sign-off's DRC deck samples 79 of the die's 391 windows a run. On
-  release 1.3's layout the default draw and further seeds read the windows
-  that run record R7 lists, with no violation; the others have not been
-  checked against the deck on this layout.
+  release 1.3's layout the default draw and 13 further seeds read 329
+  windows, with no violation (run record R7); the other 62, 53 of them more
+  than half over an SRAM, have not been checked against the deck on this
+  layout.
 * The sign-off's RTL-to-layout comparison rests on 20,000 random cycles for
   96 of its 57,830 compare points, the CRC outputs (run R7). The project's own
   equivalence check proves the routed netlist equal to the RTL in full.

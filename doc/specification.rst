@@ -965,8 +965,8 @@ Count and spacing
 ~~~~~~~~~~~~~~~~~
 
 The rows of the core cover 23,716 um2 of standard-cell area (2,810 rows,
-1,626,580 sites of 0.054 by 0.27 um): the core's 35,544 um2 less the macros
-and their 2 um keep-outs. A change after release needs a spare within a
+1,626,580 sites of 0.054 by 0.27 um): the core's 35,544 um2 less the
+11,828 um2 that the macros and their 2 um keep-outs take from the rows. A change after release needs a spare within a
 short wire of the logic that it mends, which we take as 25 um. A square grid
 of pitch p puts every point within p/sqrt(2) of a grid point, so p may be up
 to 25 x sqrt(2) = 35.4 um: 223.13 / 35.4 rounds up to 7 columns and
@@ -976,7 +976,8 @@ keep-out and move to the nearest site (into the hold row's channels and
 beside the digest ring), and 5 lie within 10 um of a macro's cluster and
 give way to it. One more cluster stands in the digest ring's channel at
 (194.4, 134.3) um, where a site was still 25.5 um from every cluster. That
-makes 31 grid clusters, 727 um2 of rows each.
+makes 31 grid clusters, and with the macros' 10 clusters 578 um2 of rows to
+a cluster.
 
 Each macro has a cluster of twice the gates and two flops beside its pin
 edge, level with its clock and enable pins, since the control logic around
@@ -1049,8 +1050,9 @@ dont_touch and the flops not, every spare fixed, every standard-cell site
 within 25 um of a cluster's centre, and each macro with a macro cluster
 within 10 um of its clock and enable pins. check_setup lists the spare
 flops' clock pins as unclocked, and the check allows those and nothing
-else. A layout with one grid cluster taken out, and one with a spare's
-input left floating, must fail it.
+else. A layout with one grid cluster taken out, one with a spare's input
+left floating, and one with a spare flop stitched into a chain must fail
+it; the last must also fail the chain tracing.
 
 On run R7's layout the farthest standard-cell site, at (35.66, 97.88) um in
 the west band, is 23.74 um from a cluster's centre, and each cluster's

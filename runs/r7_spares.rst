@@ -112,37 +112,70 @@ layout is the same.
 Margins against release 1.2
 ---------------------------
 
-Two rows lost margin:
+Each row of the README's targets table that has a margin, R6 against R7
+(sign-off's figures; the clock rows on sign-off's extraction):
 
-* Clock insertion at SS: 334.7 ps on sign-off's extraction, 15.3 ps below
-  the 350 ps target, where R6 had 22.0 ps. The trials above span 334.7 to
-  344.8 ps for the same design with spares, and the balance correction is
-  what brought R7 to the low end.
-* Clock skew at SS: 60.6 ps, 19.4 ps below the 80 ps target, where R6 had
-  34.3 ps. The earliest registers hang under tap 7, whose tree puts some
-  registers 15 ps before its mean, and the tap stays 35.3 ps earlier than
-  the latest one, just inside the ECO's 36 ps gap for another balance
-  buffer. The gap is a routed balance buffer's longest delay and a little
-  more, so that no tap is pushed past the latest; it was kept.
+==================================  ==========  ==========  ===================
+Row                                 R6          R7          Margin
+==================================  ==========  ==========  ===================
+Power at TT (at most 70.0 mW)       66.26 mW    66.37 mW    0.11 mW less
+Placed slack (at least -62 ps)      -35.5 ps    -35.5 ps    the same
+Setup, SS, functional / shift       +122.6 /    +178.7 /    56.1 / 1.8 ps more
+                                    +1021.7 ps  +1023.5 ps
+Hold, FF                            +14.1 ps    +14.2 ps    0.1 ps more
+Static IR drop, VDD / VSS           1.139% /    1.140% /    0.001 points less
+(at most 2.5%)                      1.064%      1.065%      on each
+Clock insertion, SS / TT / FF       328.0 /     334.7 /     6.7 / 1.7 / 1.4 ps
+(at most 350 ps)                    251.9 /     253.6 /     less
+                                    223.2 ps    224.6 ps
+Clock skew, SS / TT / FF            45.7 /      60.6 /      14.9 / 6.8 / 5.3 ps
+(at most 80 ps)                     50.1 /      56.9 /      less
+                                    55.0 ps     60.3 ps
+Clock slew, SS / TT / FF            54.3 /      54.4 /      0.1 / 0.1 / 0.3 ps
+(at most 60 ps)                     48.8 /      48.9 /      less
+                                    48.0 ps     48.3 ps
+Trunk on M6 and M7 (at least 95%)   98.0%       98.6%       0.6 points more
+SLVT share (at most 35%)            7.2%        9.1%        1.9 points less
+Views, model against flat (2 ps)    1.07 ps     1.05 ps     0.02 ps more
+Record paths (1 ps)                 0.05 ps     0.05 ps     the same
+==================================  ==========  ==========  ===================
 
-Setup gained 56.1 ps. Hold and the clock slew at SS are within 0.1 ps of
-R6's, the IR drop within 0.01 points and the power at TT 0.11 mW above it,
-none of that the spares' (section Before and after).
+The rows that lost margin, and why:
+
+* Clock insertion and skew. At SS the insertion is 15.3 ps below its
+  target where R6 had 22.0 ps, and the skew 19.4 ps below where R6 had
+  34.3 ps; TT and FF moved the same way by less. The trials above span
+  334.7 to 344.8 ps of insertion and 52.9 to 71.0 ps of skew for the same
+  design with spares, and the balance correction is what brought R7 to the
+  low end of the insertion. The earliest registers hang under tap 7, whose
+  tree puts some registers 15 ps before its mean, and the tap stays 35.3 ps
+  earlier than the latest one, just inside the ECO's 36 ps gap for another
+  balance buffer. The gap is a routed balance buffer's longest delay and a
+  little more, so that no tap is pushed past the latest; it was kept.
+* Clock slew, 0.1 to 0.3 ps. The worst pin is the same at SS as in R6, the
+  input of the northeast tap on the spine's east repeater (``clk_tap_39``),
+  80 um from its repeater with release 1.1's pins; the routed net differs by
+  a few jogs.
+* The SLVT share, the power (0.11 mW, none of it the spares': 0.10 uW of
+  leakage) and the static drop (0.001 points): the repairs after the new
+  trees took 1,753 more cells to SLVT, which adds 0.02 mW of leakage at TT;
+  the logic and buffers draw 0.06 mW more and the clock tree 0.02 mW more.
 
 Before and after
 ----------------
 
 Sign-off's figures, from the record runs of R6 and R7 unless a row says
-otherwise. Clock figures are the project's clock check, on sign-off's
+otherwise; the power by kind is ``make power-breakdown`` on each (R6's from
+release 1.2's ``make signoff``). Clock figures are the project's clock check, on sign-off's
 extraction and then the layout tool's.
 
 =========================================  =======================  =======================
 Figure                                     R6 (release 1.2)         R7 (release 1.3)
 =========================================  =======================  =======================
 Power at TT on the workload                66.26 mW                 66.37 mW
-clock tree and clock gates                 15.95 mW                 15.82 mW
+clock tree and clock gates                 15.80 mW                 15.82 mW
 registers                                  7.71 mW                  7.71 mW
-combinational cells and buffers            10.45 mW                 10.48 mW
+combinational cells and buffers            10.42 mW                 10.48 mW
 leakage, all cells                         1.47 mW                  1.49 mW
 spares                                                              0.10 uW (leakage)
 Power at SS (``-D power_corner=SS``)       61.62 mW                 61.85 mW
@@ -211,9 +244,50 @@ DRC
 The sign-off deck reads 79 of the die's 391 windows a run, drawn by the
 run's seed. Besides the record run's default draw, further seeds ran on
 R7's layout as ``signoff run signoff/isv.toml --only drc --seed N --out
-build/drc_r7/sN``, two at a time beside the other runs;
-``scripts/drc_windows.py`` gives the windows that each read and their union
-(section DRC windows below).
+build/drc_r7/sN``, each with its own output folder, two at a time beside the
+other runs. The first six are those that release 1.1's runs chose; the
+others were picked from 23 sampled seeds (301 to 323), each started and
+stopped once its windows were cut, by the windows they would add.
+``scripts/drc_windows.py`` places each window file that a run's deck read on
+the die's grid and gives the union.
+
+========  =======  ======  ====  ==============================================
+Seed      Windows  New     DRC   Markers in rules that stock blocks break too
+                                 (not judged)
+========  =======  ======  ====  ==============================================
+default   79       79      PASS  71,225 in 16 rules (the record run)
+117       79       64      PASS  73,542 in 14 rules
+109       79       41      PASS  72,822 in 14 rules
+113       79       35      PASS  74,285 in 16 rules
+119       79       25      PASS  73,438 in 15 rules
+126       79       18      PASS  74,812 in 16 rules
+108       79       14      PASS  73,513 in 16 rules
+311       79       15      PASS  72,911 in 15 rules
+320       79       12      PASS  72,681 in 15 rules
+316       79       9       PASS  74,916 in 14 rules
+304       79       6       PASS  72,382 in 15 rules
+301       79       4       PASS  70,852 in 15 rules
+318       79       4       PASS  74,477 in 15 rules
+305       79       3       PASS  74,235 in 15 rules
+========  =======  ======  ====  ==============================================
+
+Fourteen runs read 329 distinct windows of 391 on R7's layout, with no
+violation of a judged rule. These 62 were not read (column and row from the
+lower left, windows of 9.889 by 9.625 um)::
+
+  2,0 3,9 4,11 7,1 7,3 7,4 7,5 7,6 7,8 7,12 9,5 9,6 9,7 9,16 10,1 10,4 10,5
+  10,6 10,7 10,8 12,2 12,3 12,4 12,5 12,6 12,7 12,8 12,13 12,14 13,4 13,6
+  13,12 13,13 13,16 14,13 15,0 15,3 15,4 15,5 15,6 15,7 15,8 15,13 15,14
+  15,16 16,15 17,14 17,15 18,12 18,13 18,14 18,15 18,16 20,13 20,14 20,16
+  21,3 21,8 21,13 21,14 21,15 21,16
+
+53 of them lie more than half over an SRAM (27 wholly), where the macros
+are black boxes and the deck has only the routing and the supply straps
+above them to check; the draw favours windows with cells, so the last seeds
+added few. A fourth batch of eight samples (324 to 331), started at once
+beside the release run and a full DRC run, took the machine's memory and
+stopped the release run (runs/release_1.3.rst); those samples were stopped
+and not used, and the full runs after them ran at most two at a time.
 
 What was not checked
 --------------------

@@ -12,15 +12,18 @@ macros.
 
 ![Routed layout of run R7, with cell density](doc/layout.png)
 
-Release 1.3 is the layout of run R7 (release commit in
-[runs/release_1.3.rst](runs/release_1.3.rst)). It is release 1.2's design
+Release 1.3 is commit ce26023, the layout of run R7. It is release 1.2's design
 with 806 spare cells in 41 clusters, so that the block can be mended by
 metal-only ECOs on its masks: every standard-cell site lies within 25 um of a
 cluster, and each macro has a cluster of twice the gates beside its clock and
 enable pins ([doc/spares.png](doc/spares.png), specification section Spare
-cells). Its routed database, rebuilt by `make gds` from the release commit at
-8 threads, is the start of every ECO on 1.3. The RTL, pins, outline,
-constraints and targets are release 1.2's. Release 1.2, the layout of run
+cells). Its routed database, which `make gds` rebuilds from the release
+commit at 8 threads byte for byte, is the start of every ECO on 1.3. The
+RTL, pins, outline, constraints and targets are release 1.2's. From a fresh
+clone of the release commit, beside the locked files, `make signoff` and
+`signoff run signoff/isv.toml --release` both gave SIGNOFF PASS (30 checks
+passed each, the lock check and the power goal among them)
+([runs/release_1.3.rst](runs/release_1.3.rst)). Release 1.2, the layout of run
 R6, stays buildable from commit 7e0e0fb
 ([runs/release_1.2.rst](runs/release_1.2.rst)), release 1.1 (R5) from
 c009147 and release 1.0 (R4) from d28a3c0.
@@ -66,24 +69,25 @@ names another run. Runs and their records are in
 | `RESEND_ENTRIES` | 8 to 32, nearest the planned size | 8 | P1, P2 | set |
 
 Against release 1.2, setup gained 56.1 ps (+178.7 ps: R6's worst path, from
-`out_ready` into the egress registers, is no longer among the ten worst),
-hold and the
-clock slew at SS kept their margins (+14.2 ps against +14.1 ps, 54.4 ps
-against 54.3 ps), and the power at TT rose by 0.1 mW, none of it the
-spares'. Two clock rows lost margin, and run record R7 says why: the
-insertion at SS is 334.7 ps where it was 328.0 ps, and the skew at SS
-60.6 ps where it was 45.7 ps. The tree builder's trees below the taps change
+`out_ready` into the egress registers, is no longer among the ten worst)
+and hold 0.1 ps. The other rows with a margin lost some, and run record R7
+gives each with its reason. The clock insertion at SS is 334.7 ps where it
+was 328.0 ps, and the skew at SS 60.6 ps where it was 45.7 ps (TT and FF
+moved the same way by less): the tree builder's trees below the taps change
 with any change of the database, and the spares, though they have no clock,
-changed four taps' trees: in the trials the insertion at SS ranged from
+changed four taps' trees. In the trials the insertion at SS ranged from
 334.7 to 344.8 ps and the skew from 52.9 to 71.0 ps. A correction of the
 tap balance for the south branch, whose taps the routed wires make 10 ps
 later than the other taps against their estimate, took the insertion from
 344.8 to 334.7 ps. The skew's earliest registers hang below one tap (tap
 7), 15 ps before that tap's mean, and the tap stays 35.3 ps earlier than the
 latest one, just inside the 36 ps at which the ECO gives a tap another
-balance buffer. Both rows meet
-their targets (350 ps and 80 ps) with 15.3 and 19.4 ps to spare. The clock
-figures are the project's own (`make check-targets`), which reads both
+balance buffer. Both rows meet their targets (350 ps and 80 ps) with 15.3
+and 19.4 ps to spare. The clock slew lost 0.1 to 0.3 ps (at SS on the same pin as R6's),
+the power at TT rose by 0.11 mW (none of it the spares', whose leakage is
+0.1 uW), the static drop by 0.001 points and the SLVT share from 7.2% to
+9.1%, as the repairs after the new trees took 1,753 more cells to SLVT. The
+clock figures are the project's own (`make check-targets`), which reads both
 extractions of the routed wires, sign-off's (OpenROAD's, from the DEF) and
 the layout tool's, and fails where either is over. The power breakdown by
 unit, kind and cause is `make power-breakdown`, from sign-off's power check
@@ -94,8 +98,8 @@ unit, kind and cause is `make power-breakdown`, from sign-off's power check
 The design is signed off and released as 1.3. The sign-off command gives
 SIGNOFF PASS on the layout of run R7 with `--record` on commit a663fb8,
 which wrote runs/signoff.csv (29 checks passed, the lock check and the power
-goal among them); the fresh-clone runs of the release commit, `make signoff`
-and `--release`, are in runs/release_1.3.rst. The project's own target
+goal among them), and from a fresh clone of the release commit ce26023 in
+`make signoff` and with `--release` (30 checks passed each). The project's own target
 checks (the clock on both extractions, with every SRAM clock pin as a sink,
 and the spares on the final layout), the floorplan checks with the spares,
 the scan shift and reset checks, the routed netlist's equivalence, the
@@ -114,9 +118,9 @@ kind and cause; every pin stays where release 1.1 put it.
 These points are open or weak, and none of them is hidden by a waiver:
 
 - The DRC deck samples 79 of the die's 391 windows a run. On release 1.3's
-  layout the default draw and further seeds read the windows that run
-  record R7 lists (section DRC), with no violation; the windows that no run
-  drew have not been read on it.
+  layout the default draw and 13 further seeds read 329 windows, with no
+  violation (run record R7, section DRC); the other 62, 53 of them more than
+  half over an SRAM, have not been read on it.
 - The SRAM clock gates have no test control, so a scan shift clocks and
   writes the macros whenever the shifting flops raise their enables (review
   row L5). The spares of release 1.3 are there for the metal-only ECO that
