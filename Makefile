@@ -3,6 +3,16 @@
 TOP := isv
 BUILD := build
 FLOW := $(BUILD)/flow
+
+# ECOs
+# make ECO=NAME works on ECO NAME of the released layout: the patched copy of
+# the sources, its synthesis and the ECO's database lie in build/NAME, and
+# the release's layout stages are read from build/flow, never built.
+ECO :=
+LAYOUT_FLOW := $(FLOW)
+ifneq ($(ECO),)
+FLOW := $(BUILD)/$(ECO)
+endif
 THREADS := 8
 export THREADS
 
@@ -10,6 +20,10 @@ export THREADS
 # The RTL list is design.json's, without the macros' simulation models, which
 # the macros' own views replace in synthesis.
 RTL_FILES ?= $(filter-out rtl/macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+ifneq ($(ECO),)
+ECO_SRC := $(FLOW)/src
+RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+endif
 FUNC_SDC := constraints/isv_func.sdc
 SHIFT_SDC := constraints/isv_shift.sdc
 FLOW_SDC := constraints/isv_flow.sdc
@@ -25,18 +39,18 @@ LIBERTY_SLOW := $(shell echo 'source flow/settings.tcl; puts [concat [corner_lib
 
 # Checkpoints
 SYNTH_DIR := $(FLOW)/synth
-FLOORPLAN_DIR := $(FLOW)/floorplan
-SCAN_DIR := $(FLOW)/scan
-POWER_DIR := $(FLOW)/power
-GLOBAL_DIR := $(FLOW)/global
-STITCH_DIR := $(FLOW)/stitch
-DETAIL_DIR := $(FLOW)/detail
-PLACED_DIR := $(FLOW)/placed
-CTS_DIR := $(FLOW)/cts
-GROUTE_DIR := $(FLOW)/groute
-DROUTE_DIR := $(FLOW)/droute
-FILL_DIR := $(FLOW)/fill
-ECO_DIR := $(FLOW)/eco
+FLOORPLAN_DIR := $(LAYOUT_FLOW)/floorplan
+SCAN_DIR := $(LAYOUT_FLOW)/scan
+POWER_DIR := $(LAYOUT_FLOW)/power
+GLOBAL_DIR := $(LAYOUT_FLOW)/global
+STITCH_DIR := $(LAYOUT_FLOW)/stitch
+DETAIL_DIR := $(LAYOUT_FLOW)/detail
+PLACED_DIR := $(LAYOUT_FLOW)/placed
+CTS_DIR := $(LAYOUT_FLOW)/cts
+GROUTE_DIR := $(LAYOUT_FLOW)/groute
+DROUTE_DIR := $(LAYOUT_FLOW)/droute
+FILL_DIR := $(LAYOUT_FLOW)/fill
+ECO_DIR := $(LAYOUT_FLOW)/eco
 FINAL_DIR := $(FLOW)/final
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
@@ -74,6 +88,14 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(call run_synthesis,$(SYNTH_DIR))
 	@head -4 $(SYNTH_DIR)/results.txt | tail -3
 
+# Parasitics of a routed layout, from its DEF
+define routed_spef
+$(1)/$(TOP).routed.spef: $(1)/$(TOP).odb flow/extract_routed.tcl flow/common.tcl flow/settings.tcl
+	EXTRACT_DEF=$(1)/$(TOP).def EXTRACT_SPEF=$$@ openroad -no_splash -exit flow/extract_routed.tcl \
+	  > $(1)/$(TOP).routed.log 2>&1 || { tail -20 $(1)/$(TOP).routed.log; exit 1; }
+endef
+
+ifeq ($(ECO),)
 # Floorplan
 floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
@@ -112,11 +134,6 @@ $(eval $(call layout_stage,fill,$(FILL_DIR),flow/fill.tcl,$(DROUTE_DIR)))
 # its width: on R4's wide clock backbone it gave about a third of the
 # resistance that this one gives, and hold across the trunk's branches then
 # looked up to 17 ps better than sign-off found it.
-define routed_spef
-$(1)/$(TOP).routed.spef: $(1)/$(TOP).odb flow/extract_routed.tcl flow/common.tcl flow/settings.tcl
-	EXTRACT_DEF=$(1)/$(TOP).def EXTRACT_SPEF=$$@ openroad -no_splash -exit flow/extract_routed.tcl \
-	  > $(1)/$(TOP).routed.log 2>&1 || { tail -20 $(1)/$(TOP).routed.log; exit 1; }
-endef
 $(eval $(call routed_spef,$(FILL_DIR)))
 ECO_SPEF := $(FILL_DIR)/$(TOP).routed.spef
 eco: $(ECO_DIR)/$(TOP).odb
@@ -128,6 +145,9 @@ $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
 $(eval $(call layout_stage,final,$(FINAL_DIR),flow/final.tcl,$(ECO_DIR)))
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DIR)/$(TOP).odb
 $(FINAL_DEF): $(FINAL_DIR)/$(TOP).odb
+else
+include eco/$(ECO)/$(ECO).mk
+endif
 
 # GDS
 # KLayout merges the cells' layouts into the final DEF. The SRAMs have no
@@ -418,6 +438,9 @@ clean-flow:
 # all from the final layout. VIEWS_DIR names another folder for them, and
 # views-commit copies the LEF and the models into views/.
 VIEWS_DIR := $(BUILD)/views
+ifneq ($(ECO),)
+VIEWS_DIR := $(FLOW)/views
+endif
 VIEW_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS := SS TT FF
 VIEW_ROLES := SS:slow TT:typical FF:fast

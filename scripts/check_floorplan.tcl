@@ -414,6 +414,16 @@ proc check_spares {} {
     spare_edge_flops spare_clock_pins
   set tie_master ${spare_tie}_ASAP7_75t_$spare_flavor
   set flop_master ${spare_flop}_ASAP7_75t_$spare_flavor
+
+  # Spares that an ECO has taken are wired up, every other one stays tied.
+  set used [dict create]
+  if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    set handle [open $::env(CHECK_SPARES_USED)]
+    foreach name [split [string trim [read $handle]] \n] {
+      dict set used $name 0
+    }
+    close $handle
+  }
   set clusters [dict create]
   set kinds [dict create]
   set flops 0
@@ -443,6 +453,24 @@ proc check_spares {} {
       }
     } elseif {![$inst isDoNotTouch]} {
       fail "spare $name is not dont_touch"
+    }
+    if {[dict exists $used $name]} {
+      dict set used $name 1
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        set net [$iterm getNet]
+        set pin "[$mterm getName] of spare $name, which an ECO uses,"
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+          fail "$pin is open"
+        } elseif {[$mterm getIoType] ne "OUTPUT"} {
+          set driver [$net getFirstOutput]
+          if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $tie_master} {
+            fail "$pin is still tied"
+          }
+        }
+      }
+      continue
     }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -486,6 +514,14 @@ proc check_spares {} {
   if {![dict size $clusters]} {
     fail "the layout has no spare cells"
     return
+  }
+  dict for {name found} $used {
+    if {!$found} {
+      fail "spare $name, which an ECO uses, is not in the layout"
+    }
+  }
+  if {[dict size $used]} {
+    puts "spares: [dict size $used] used by ECOs"
   }
   if {$spare_clock_pins != $flops} {
     fail "check_setup lists $spare_clock_pins unclocked spare flops of $flops"

@@ -1,0 +1,79 @@
+# ECO 1 on release 1.3: scan_en holds the SRAM clocks off
+
+ECO_HOME := eco/eco1
+ECO_BASE := $(LAYOUT_FLOW)/final
+ECO_PATCHES := $(ECO_HOME)/rtl.patch $(ECO_HOME)/bench.patch
+ECO_DESIGN := $(FLOW)/design.json
+
+# Patched sources
+# A copy of the release's RTL and bench with the ECO's patches applied, and a
+# design description that names the copy. The bench gains a run of its own.
+ECO_BENCH_RUNS := +test=scan_hold +seed=11
+ECO_SOURCES := $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv) design.json
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/done
+$(ECO_SRC)/inputs.sha: FORCE
+	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO_HOME)/eco1.mk,$(ECO_BENCH_RUNS))
+$(ECO_SRC)/done: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	cd $(ECO_SRC) && for patch in $(ECO_PATCHES); do patch -s -p1 < $(CURDIR)/$$patch || exit 1; done
+	python3 -c 'import json, sys; \
+	  design = json.load(open("design.json")); src = sys.argv[1]; \
+	  design["files"] = [src + "/" + name for name in design["files"]]; \
+	  bench = design["bench"]; bench["files"] = [src + "/" + name for name in bench["files"]]; \
+	  bench["plusargs"].append(sys.argv[2]); design["model"] = src + "/" + design["model"]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC) "$(ECO_BENCH_RUNS)" $(ECO_DESIGN)
+	touch $@
+$(SYNTH_DIR)/inputs.sha: $(ECO_SRC)/done
+$(RTL_FILES): $(ECO_SRC)/done
+
+# Layout
+# Three steps on the release's routed database: the spares are connected,
+# the changed nets' wires are cut back to what they keep, and the nets that
+# gained pins are routed with every other wire held. Their wiring then goes
+# into the connected database, and the DEF written from it must equal the
+# spliced one.
+ECO_CONNECT := $(FLOW)/connect
+ECO_WIRES := $(FLOW)/wires
+ECO_ROUTE := $(FLOW)/route
+ECO_LAYOUT_COMMON := $(LAYOUT_COMMON) $(ECO_HOME)/settings.tcl
+ECO_USED_SPARES := $(ECO_CONNECT)/$(TOP).spares
+.PHONY: eco-layout
+eco-layout: $(FINAL_DIR)/$(TOP).odb
+
+$(ECO_CONNECT)/inputs.sha: $(ECO_BASE)/$(TOP).odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_HOME)/connect.tcl $(ECO_LAYOUT_COMMON))
+$(ECO_CONNECT)/$(TOP).odb: $(ECO_CONNECT)/inputs.sha
+	$(call run_layout,$(ECO_HOME)/connect.tcl,$(ECO_BASE)/$(TOP).odb,$(ECO_CONNECT)/$(TOP))
+	@grep "^eco:" $(ECO_CONNECT)/$(TOP).log
+$(ECO_CONNECT)/$(TOP).def $(ECO_CONNECT)/$(TOP).nets $(ECO_USED_SPARES): $(ECO_CONNECT)/$(TOP).odb
+
+$(ECO_WIRES)/inputs.sha: $(ECO_CONNECT)/$(TOP).def $(ECO_CONNECT)/$(TOP).nets FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_HOME)/wires.py)
+$(ECO_WIRES)/$(TOP).def: $(ECO_WIRES)/inputs.sha
+	python3 $(ECO_HOME)/wires.py prepare $(ECO_CONNECT)/$(TOP).def $(ECO_CONNECT)/$(TOP).nets $@ $(ECO_WIRES)/routed.txt \
+	  > $(ECO_WIRES)/wires.log || { cat $(ECO_WIRES)/wires.log; exit 1; }
+	@tail -1 $(ECO_WIRES)/wires.log
+
+$(ECO_ROUTE)/inputs.sha: $(ECO_WIRES)/$(TOP).def FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_WIRES)/routed.txt $(ECO_HOME)/route.tcl $(ECO_HOME)/wires.py $(ECO_LAYOUT_COMMON))
+$(ECO_ROUTE)/wiring.txt: $(ECO_ROUTE)/inputs.sha
+	ECO_ROUTED=$(ECO_WIRES)/routed.txt $(call run_layout,$(ECO_HOME)/route.tcl,$(ECO_WIRES)/$(TOP).def,$(ECO_ROUTE)/$(TOP))
+	@grep "^eco route:\|Number of violations" $(ECO_ROUTE)/$(TOP).log | tail -4
+	python3 $(ECO_HOME)/wires.py splice $(ECO_WIRES)/$(TOP).def $(ECO_ROUTE)/$(TOP).def $(ECO_WIRES)/routed.txt \
+	  $(ECO_ROUTE)/spliced.def $@.new --top $(ECO_TOP_METAL)
+	mv $@.new $@
+ECO_TOP_METAL := $(shell echo 'source $(ECO_HOME)/settings.tcl; puts [string range [lindex [split $$eco_layers -] 1] 1 end]' | tclsh)
+
+$(FINAL_DIR)/inputs.sha: $(ECO_CONNECT)/$(TOP).odb $(ECO_ROUTE)/wiring.txt FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(ECO_HOME)/final.tcl $(LAYOUT_COMMON))
+$(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha
+	ECO_WIRING=$(ECO_ROUTE)/wiring.txt $(call run_layout,$(ECO_HOME)/final.tcl,$(ECO_CONNECT)/$(TOP).odb,$(FINAL_DIR)/$(TOP))
+	@grep "^eco final:" $(FINAL_DIR)/$(TOP).log
+	@grep -v '^#\|^DESIGN\|^VERSION' $(ECO_ROUTE)/spliced.def > $(FINAL_DIR)/spliced.body
+	@grep -v '^#\|^DESIGN\|^VERSION' $(FINAL_DIR)/$(TOP).def > $(FINAL_DIR)/final.body
+	@diff -q -b $(FINAL_DIR)/spliced.body $(FINAL_DIR)/final.body > /dev/null \
+	  || { echo "FAIL: the final DEF is not the spliced one"; rm -f $@; exit 1; }
+	@rm $(FINAL_DIR)/spliced.body $(FINAL_DIR)/final.body
+$(FINAL_DEF) $(FINAL_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).odb
