@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Which of the die's windows each sign-off DRC run read, and their union.
 
-usage: drc_windows.py DIE_WIDTH DIE_HEIGHT SEED=FOLDER [SEED=FOLDER ...]
+usage: drc_windows.py [--want FILE] DIE_WIDTH DIE_HEIGHT SEED=FOLDER [SEED=FOLDER ...]
 
 Each FOLDER is the drc folder of a sign-off run (signoff run ... --only drc
 --seed SEED --out OUT: OUT/drc), which holds the window*.gds that its deck
@@ -11,7 +11,9 @@ of its shapes that are under 3 um on each side: it also holds whole shapes
 that reach in from around it, such as straps, pins and the die's outline. Prints, for each seed, the windows read (column
 and row from the lower left) and how many were new, then the union and the
 windows that no run read. Exits 1 if a folder has no window, or a window
-can't be placed.
+can't be placed. With --want, FILE lists windows (column and row, one pair a
+line) that must all have been read, such as those that an ECO changed, and
+the script exits 1 while any is unread.
 """
 
 import glob
@@ -50,8 +52,22 @@ def window_of(path, step_x, step_y):
 
 
 def main():
-    if len(sys.argv) < 4:
-        fail("usage: drc_windows.py DIE_WIDTH DIE_HEIGHT SEED=FOLDER ...")
+    arguments = sys.argv[1:]
+    wanted = None
+    if arguments[:1] == ["--want"] and len(arguments) > 1:
+        wanted = []
+        with open(arguments[1]) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if len(fields) != 2 or not all(field.isdigit() for field in fields):
+                    fail("%s:%d can't be read: %s" % (arguments[1], number, line.strip()))
+                wanted.append((int(fields[0]), int(fields[1])))
+        if not wanted:
+            fail("%s lists no window" % arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) < 3:
+        fail("usage: drc_windows.py [--want FILE] DIE_WIDTH DIE_HEIGHT SEED=FOLDER ...")
+    sys.argv = [sys.argv[0]] + arguments
     width, height = float(sys.argv[1]), float(sys.argv[2])
     columns, rows = math.ceil(width / 10.0), math.ceil(height / 10.0)
     step_x, step_y = width / columns, height / rows
@@ -71,6 +87,12 @@ def main():
     print("union: %d of %d windows (%d columns by %d rows of %.3f by %.3f um)"
           % (len(union), columns * rows, columns, rows, step_x, step_y))
     print("not read: %s" % (" ".join("%d,%d" % w for w in missing) if missing else "none"))
+    if wanted is not None:
+        unread = sorted(set(wanted) - union)
+        print("wanted: %d of %d read; unread: %s" % (len(set(wanted)) - len(unread), len(set(wanted)),
+                                                   " ".join("%d,%d" % w for w in unread) if unread else "none"))
+        if unread:
+            sys.exit(1)
 
 
 main()

@@ -7,7 +7,7 @@ import sys
 
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 CLOCK_GATE = re.compile(r"^ICG")
 TOKEN = re.compile(r"\\\S+|[\w$']+|\S")
 # Spare cells, named after the layout flow's spare_prefix, come in after the

@@ -77,3 +77,5 @@ $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha
 	  || { echo "FAIL: the final DEF is not the spliced one"; rm -f $@; exit 1; }
 	@rm $(FINAL_DIR)/spliced.body $(FINAL_DIR)/final.body
 $(FINAL_DEF) $(FINAL_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).odb
+
+include $(ECO_HOME)/tests.mk

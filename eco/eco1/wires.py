@@ -5,9 +5,12 @@ prepare: cut from each changed net the wires that led only to the pins it
 lost, and list the nets that gained pins, which the router must reach.
 splice: take the routed nets' wiring from the router's DEF into the
 prepared DEF, and fail if the router changed a wire that was kept.
+changes: the change list against the release's DEF, by layer, and the
+sign-off DRC windows that hold a changed shape.
 """
 
 import argparse
+import math
 import re
 import sys
 
@@ -337,6 +340,57 @@ def splice(args):
     print(f'splice: {len(names)} nets, {added} wire elements added')
 
 
+def element_box(element, half):
+    """A changed element's extent in DEF units, with half a wire's width."""
+    xs = [x for x, _ in element.points]
+    ys = [y for _, y in element.points]
+    if element.kind == 'rect':
+        x, y = element.points[0]
+        return (x + element.rect[0], y + element.rect[1], x + element.rect[2], y + element.rect[3])
+    return (min(xs) - half, min(ys) - half, max(xs) + half, max(ys) + half)
+
+
+def changes(args):
+    """The ECO's change list: nets, layers and the DRC windows it touches."""
+    base = open(args.base).read()
+    eco = open(args.eco).read()
+    start, end = nets_section(base)
+    before, _ = split_entries(base[start:end])
+    start, end = nets_section(eco)
+    after, _ = split_entries(eco[start:end])
+    names = [line.strip() for line in open(args.routed) if line.strip()]
+    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', eco).group(1))
+    die = [int(value) for value in re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', eco).groups()]
+    columns = math.ceil((die[2] - die[0]) / units / 10.0)
+    rows = math.ceil((die[3] - die[1]) / units / 10.0)
+    step_x = (die[2] - die[0]) / columns
+    step_y = (die[3] - die[1]) / rows
+    reach = args.reach * units
+    layers = {}
+    windows = set()
+    for name in names:
+        old = [' '.join(text.split()) for text in split_routing(before.get(name, ''))[1]] if name in before else []
+        new = [' '.join(text.split()) for text in split_routing(after[name])[1]]
+        for sign, texts in (('removed', [text for text in old if text not in new]),
+                            ('added', [text for text in new if text not in old])):
+            for text in texts:
+                element = Element(text)
+                layer = element.via if element.kind == 'via' else f'M{element.layer}'
+                layers.setdefault(layer, {'removed': 0, 'added': 0})[sign] += 1
+                x1, y1, x2, y2 = element_box(element, 0)
+                for column in range(int((x1 - reach - die[0]) // step_x), int((x2 + reach - die[0]) // step_x) + 1):
+                    for row in range(int((y1 - reach - die[1]) // step_y), int((y2 + reach - die[1]) // step_y) + 1):
+                        if 0 <= column < columns and 0 <= row < rows:
+                            windows.add((column, row))
+    print(f'changes: {len(names)} nets routed again')
+    for layer in sorted(layers, key=lambda name: (name.startswith('VIA'), name)):
+        print(f'changes: {layer:6s} {layers[layer]["removed"]:5d} removed {layers[layer]["added"]:5d} added')
+    with open(args.windows, 'w') as handle:
+        for column, row in sorted(windows):
+            handle.write(f'{column} {row}\n')
+    print(f'changes: {len(windows)} DRC windows of {columns} x {rows} touched')
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest='command', required=True)
@@ -352,8 +406,14 @@ def main():
     two.add_argument('output')
     two.add_argument('wiring')
     two.add_argument('--top', type=int, default=5, help='highest metal that new wire may use')
+    three = commands.add_parser('changes')
+    three.add_argument('base')
+    three.add_argument('eco')
+    three.add_argument('routed')
+    three.add_argument('windows')
+    three.add_argument('--reach', type=float, default=0.5, help='um around a changed shape that a window must hold')
     args = parser.parse_args()
-    prepare(args) if args.command == 'prepare' else splice(args)
+    {'prepare': prepare, 'splice': splice, 'changes': changes}[args.command](args)
 
 
 if __name__ == '__main__':
