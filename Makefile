@@ -242,6 +242,9 @@ ESTIMATE := placement
 PATH_COUNT := 10
 ROUTE_LOG := $(GROUTE_DIR)/$(TOP).log
 SIGNOFF_OUT := build/signoff/isv
+ifneq ($(ECO),)
+SIGNOFF_OUT := build/signoff/isv_$(ECO)
+endif
 .PHONY: path-tables congestion-table record-tables-negative slack-match slack-match-negative
 
 # Paths at $(1) corner for $(2) setup or hold. A routed layout's paths are
@@ -340,10 +343,15 @@ record-tables-negative:
 
 # Sign-off
 # The project's own checks, the hand-off views with their checks and the full
-# sign-off run, from a clean checkout to GDS. The views come first, since
-# sign-off holds the committed ones to them. Every step runs, and any failing
-# fails the target.
-signoff: $(FINAL_GDS) $(FINAL_SPEF) $(ROUTED_SPEF)
+# sign-off run, from a clean checkout to GDS, first of the release and then
+# of each ECO on it. The views come first, since sign-off holds the committed
+# ones to them. Every step runs, and any failing fails the target.
+ECOS := eco1
+signoff: release-signoff
+	@status=0; for eco in $(ECOS); do $(MAKE) -s ECO=$$eco eco-signoff || status=1; done; exit $$status
+
+.PHONY: release-signoff
+release-signoff: $(FINAL_GDS) $(FINAL_SPEF) $(ROUTED_SPEF)
 	@status=0; \
 	$(MAKE) -s check-targets check-targets-negative || status=1; \
 	$(MAKE) -s scan-shift scan-shift-negative scan-chains-spare-negative reset-x reset-x-negative || status=1; \
@@ -425,9 +433,9 @@ scan-chains-spare-negative: $(PLACED_NETLIST)
 	  --models $(CELL_MODELS) $(MACRO_MODELS)
 	@$(call expect_bad_run,$(call TRACE_CHAINS,$(SHIFT_DIR)/spare/isv.v,$(SHIFT_DIR)/spare/chains.txt),$(SHIFT_DIR)/spare/chains.log,chain 7 passes spare flop)
 
-# Sign-off of the sources and the bench
-ci-signoff:
-	signoff run signoff/isv.toml --only lock,design,bench,coverage,mutants
+# Sign-off of the sources and the bench, of an ECO's patched copy with ECO
+ci-signoff: $(if $(ECO),$(ECO_SRC)/done)
+	signoff run signoff/isv$(if $(ECO),_$(ECO)).toml --only lock,design,bench,coverage,mutants
 
 clean-flow:
 	rm -rf $(FLOW)

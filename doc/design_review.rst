@@ -296,3 +296,68 @@ later, with how the specification avoids it and the run that covers it.
        clock pins, two gates each. A gate on ``scan_en`` goes ahead of the
        latch, on the enable, which adds nothing to the clock path.
      - specification, section Spare cells; run R7
+   * - L5
+     - Found in the review of release 1.2's layout. The SRAM clock gates (a
+       latch and an AND gate in each SRAM wrapper) have no test control, so
+       during scan shift a macro is clocked and written in every cycle in
+       which the shifting flops raise its enable. On release 1.3's netlist
+       the gate-level shift clocks all 12 SRAM clock pins and leaves 1,387
+       of the 2,304 loaded words.
+     - medium
+     - ECO 1 on release 1.3 (release 1.4): each gate's enable goes through a
+       spare AND2 with ``scan_en`` inverted ahead of the latch, made with
+       spares and metal alone (specification, sections SRAM clocks in test
+       and Spare cells).
+     - ``make ECO=eco1 eco-shift eco-shift-negative eco-bench``; run R8
+   * - L7
+     - Found in the same review. The DRC deck read 79 of the 391 windows of
+       release 1.2's layout, the default draw only, and the windows read on
+       release 1.1's layout do not carry over, since the layout changed.
+     - low
+     - Further seeds on each released layout, each with its own output
+       folder, with the union recorded: 329 of 391 windows on release 1.3's
+       layout, and on ECO 1's layout the seeds that read every window the
+       ECO changed.
+     - ``scripts/drc_windows.py``; runs R7 and R8
+   * - E1
+     - Found in the review of the ECO plan. An ECO that wires 11 of the 12
+       gates and misses the pointer RAM's read gate passes every check:
+       sign-off's equivalence holds ``scan_en`` at 0, the bench ties it to
+       0, and the scan shift runs on the placed netlist, which the ECO does
+       not change.
+     - high
+     - The ECO brings its own tests. The patched bench's run ``scan_hold``
+       raises ``scan_en`` in mid-traffic, counts rising edges at all 12 SRAM
+       clock pins, compares every word and sees every enable rise (the clock
+       gate without its ``scan_en`` term must fail it at all 12 pins). The
+       gate-level shift on the ECO's final netlist loads every macro, shifts
+       all 16 chains with random data that raises every enable, and reads
+       every word back. It must fail on release 1.3's netlist and on a copy
+       of the ECO's netlist with one gate left unwired.
+     - ``make ECO=eco1 eco-bench eco-bench-mutant eco-shift
+       eco-shift-negative``; run R8
+   * - E2
+     - Found in the same review. The ECO changes wires beside 12 latches,
+       and the DRC deck reads about a fifth of the windows a run, so the
+       chance that one draw reads every changed window is under 1 in 10^8.
+     - medium
+     - The windows that hold a changed shape are found by comparing the
+       ECO's DEF with the release's, and DRC seeds are run, each with its
+       own output folder, until every one of them has been read
+       (``drc_windows.py --want`` fails while one is unread).
+     - ``make ECO=eco1 eco-changes``, ``scripts/drc_windows.py``; run R8
+   * - E3
+     - Found in the same review. An incremental route also moves
+       neighbouring nets and the clock trunk, whatever their wire type or
+       dont_touch, and the [frozen] clock_tree item keeps only the tree's
+       cells, places and sinks, so a moved trunk wire would pass it while
+       the only repair, a resize, is barred.
+     - medium
+     - Only the nets that gained a pin are routed, in a session that holds
+       every other net as special wiring and blocks V5 and M6 around them,
+       and their wiring is spliced back. The splice fails if a kept wire
+       changed or a new one lies above M5, the ECO's configuration keeps V5
+       to M9 in [frozen] layers, and the clock and target checks run on
+       the ECO's database.
+     - ``make ECO=eco1 eco-layout check-targets``, sign-off of
+       ``signoff/isv_eco1.toml`` (frozen); run R8

@@ -353,6 +353,29 @@ held low, since the functional mode is timed with them at 0. The layout gave
 ``scan_en`` 5 ns (half a shift cycle) to reach all flops, so it may change
 only between shift cycles. The reset synchronizer flops stay off the chains.
 
+From release 1.4 the SRAM clocks are held off while ``scan_en`` is high, so
+the macros keep their words through a shift and draw no clock power in it.
+``scan_en`` acts at the rising edge of ``clk`` after the low phase in which
+it is seen, the same edge at which the scan flops change over: the first
+shift edge is blocked at every SRAM clock pin, and the capture edge after
+``scan_en`` falls clocks each macro whose enable the shifted-in state raises,
+as in functional mode, so a capture cycle can write a macro. ``test_mode``
+does not act on the SRAM clocks. For the chip's DFT team this means:
+
+* The macros can be loaded in functional mode before a scan test, and they
+  keep their words through every shift. Their contents after a test are
+  those of the last capture cycles, so a pattern that must not disturb them
+  should hold the macro enables low in capture (the shifted-in state drives
+  them).
+* ``scan_en`` reaches the 12 SRAM clock gates through its buffer tree and a
+  spare inverter and AND2 at each site. In the shift mode (``scan_en``
+  timed as an input, the ``shift`` constraints' delays) it arrives at the
+  gates' latches within their open phase at SS, borrowing at most 202 ps of
+  the about 4.9 ns that they allow, with at least 4.6 ns of margin at the
+  clock gates and 84 ps of hold at FF (run R8).
+* The memories are not covered by the chains; their faults need their own
+  test through the functional ports.
+
 Registers
 ---------
 
@@ -392,11 +415,16 @@ open, so they have no function in the chip and draw 0.1 uW of leakage at TT.
 
 Release 1.3 (run R7) is the base of the ECOs that follow it. A metal-only
 ECO uses spare cells alone and keeps 1.3's cells in their places, its pins
-and outline, and, as planned, its metal from M6 to M9 (the clock trunk and
-the supply mesh); the chip then receives the same LEF and pins with a new
-GDS, netlist, SPEF and timing views.
-Release 1.2 stays buildable from commit 7e0e0fb, and 1.3's routed database
-is rebuilt exactly from its release commit, so each ECO can start from it.
+and outline, and its metal from M6 to M9 (the clock trunk and the supply
+mesh). Release 1.4 is ECO 1 on 1.3 (run R8). It takes 19 spares (12 AND2
+and 7 inverters) and routes 54 nets again on M2 to M5, with no cell added,
+removed, moved or resized and V5 to M9 unchanged. The chip receives the
+same LEF and pins with a new GDS, netlist, SPEF and timing views (the LEF
+is byte for byte 1.3's, and the models differ by at most 0.01 ps and 0.3 uW
+of leakage). The spares that the ECO used are wired and no longer tied;
+the other 787 stay as they were. Release 1.3 stays buildable from its
+commit ce26023, whose routed database the ECO starts from, and release 1.2
+from 7e0e0fb.
 
 Weak points
 -----------
@@ -422,11 +450,9 @@ These points are open, and each one bears on the chip:
   and their logic take 12,329 cells and 2,812 um2, 29% of the synthesized cell
   area (run R3). The reason is given in the Macaque-ISV specification,
   section Memories and state.
-* The SRAMs' clock gates (release 1.2) have no test control, so a scan test
-  may write the SRAMs with shifted data, and their contents are not kept
-  across it. This is as with the free SRAM clocks of earlier releases. The
-  spares of release 1.3 are there for a metal-only ECO that holds the SRAM
-  clocks off while ``scan_en`` is high; it is not made yet.
+* Release 1.3 and earlier clock the SRAMs during scan shift (their clock
+  gates have no test control), so a scan test on those releases may write
+  the SRAMs with shifted data. Release 1.4 holds them off (section Scan).
 * The LEFs of ASAP7 have no antenna rules, and the sign-off of the block
   found its antenna check not applicable (run R7). The abstract therefore gives no
   antenna area on its pins, so a chip checked against antenna rules must check

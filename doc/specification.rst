@@ -918,10 +918,44 @@ it can be a scan flop. Only the reset synchronizer flops reset asynchronously,
 and they stay off the chains, and ``test_mode`` holds both resets inactive
 during test. The first stage of a data synchronizer may sit on a chain but
 never ends one. The clock gates that synthesis infers are ICG cells with the
-test enable on ``scan_en``. The SRAMs' clock gates have no test control and
-their latches are not scan flops, so in shift mode a macro is clocked and
-written whenever the shifted values happen to enable it. The macros' contents
-are therefore not kept across a scan test, as with a free clock before.
+test enable on ``scan_en``.
+
+SRAM clocks in test
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 (ECO 1 on release 1.3) ``scan_en`` also holds the SRAM clocks
+off. Each SRAM clock gate takes ``enable & ~scan_en`` into its latch, so while
+``scan_en`` is high no SRAM clock pin has a rising edge and every macro keeps
+its words, whatever the shifting flops drive onto the enables. With
+``scan_en`` low the macros work as in functional mode. The gating sits ahead
+of the latch, so the clock path itself gains nothing. In release 1.3 and
+before, the SRAM clock gates had no test control, and a macro was clocked and
+written in every shift cycle in which the shifted values raised its enable.
+
+The latch is open while ``clk`` is low, so ``scan_en`` acts on the rising edge
+that follows the low phase in which it is seen, the same edge at which the
+scan flops change over:
+
+=========================  ===================================================
+Event                      SRAM clocks
+=========================  ===================================================
+``scan_en`` rises          The first shift edge and every later one are
+                           blocked. A pulse that is already under way (the
+                           latch closed, ``clk`` high) ends normally.
+``scan_en`` high           No rising edge at any of the 12 SRAM clock pins.
+``scan_en`` falls          The next edge (the capture edge) clocks a macro if
+                           its enable, which the shifted-in state drives, is
+                           high, as in functional mode. A macro can therefore
+                           be written in a capture cycle.
+=========================  ===================================================
+
+``test_mode`` does nothing to the SRAM clocks. It keeps both resets inactive,
+and with ``test_mode`` high and ``scan_en`` low the macros are clocked as in
+functional mode. The tester must hold ``scan_en`` steady from the falling
+edge of ``clk`` to the next rising edge, as for the scan flops. On the ECO's
+layout (run R8) ``scan_en`` reaches the 12 latches through its buffer tree
+and a spare inverter and AND2 at each site, and meets the shift mode's timing
+at SS and FF with the input delays of the ``shift`` constraints.
 
 The spare flops (section Spare cells) are scan flops too, but they come in
 after the stitching and stay off the chains, with every input tied low; the
@@ -1057,6 +1091,22 @@ it; the last must also fail the chain tracing.
 On run R7's layout the farthest standard-cell site, at (35.66, 97.88) um in
 the west band, is 23.74 um from a cluster's centre, and each cluster's
 cells lie within 3.0 um of its centre.
+
+ECO 1 (release 1.4) takes 19 of the spares: for each of the 12 SRAM clock
+gates the AND2 of the nearest macro cluster, and the first inverter of each
+of the seven macro clusters so used, fed from the nearest net of
+``scan_en``'s buffer tree that carries ``scan_en`` itself. The final layout's
+check reads the ECO's list of the spares it uses, requires every pin of those
+to be wired and not tied, and holds every other spare as above. The layout
+change is made on the release's routed database by the scripts in
+``eco/eco1``. The spares are connected first. Each changed net's wire is cut
+back to what still reaches its remaining pins, and only the nets that gained a
+pin are routed. In that session every other net's wire is special wiring,
+which the router never moves. V5 and M6 are blocked around the routed nets,
+but for a hole around each shape already there, so five enables that ran on
+M6 keep their M6 wire and get no more. The routed wiring is then drawn into
+the connected database. A router that changed a kept wire or added one
+above M5 stops the step.
 
 Size
 ----

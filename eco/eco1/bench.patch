@@ -1,3 +1,4 @@
+diff -ruN a/tb/isv_bench.sv b/tb/isv_bench.sv
 --- a/tb/isv_bench.sv
 +++ b/tb/isv_bench.sv
 @@ -2600,6 +2600,71 @@
@@ -80,155 +81,90 @@
          default: check(0, $sformatf("unknown test %s", test_name));
        endcase
  
+diff -ruN a/tb/isv_tb.sv b/tb/isv_tb.sv
 --- a/tb/isv_tb.sv
 +++ b/tb/isv_tb.sv
-@@ -173,6 +173,153 @@
+@@ -1,3 +1,15 @@
++// SRAM probes of the scan_hold run
++package isv_sram_probe_pkg;
++  bit scan_window = 0;
++  int windows = 0;
++  int cycles = 0;
++  int edges [string];
++  int enable_cycles [string];
++  int words_changed [string];
++  int words_compared [string];
++  int words [string];
++endpackage
++
+ // Self-checking testbench of the sequence validator
+ module isv_tb;
+   timeunit 1ns;
+@@ -173,6 +185,71 @@
    ap_host_ack_pulse: assert property (@(posedge ports.clk) disable iff (!rst_n || ack_injection_q)
      ports.rr_ack |=> !ports.rr_ack);
  
 +  // SRAM clocks in a scan_en window
-+  // Pins 0 to 3 are the digest RAMs, 4 to 7 the hold RAMs, then the read and
-+  // write clocks of the pointer RAM and of the tracker RAM.
++  // A probe bound into every macro model counts its clock edges and enable
++  // cycles in the window and compares its words across it, so that the
++  // bench needs no path into the design.
 +  localparam int SRAM_PINS = 12;
 +  localparam int SRAM_MACROS = 10;
-+  wire [SRAM_PINS-1:0] sram_clock;
-+  wire [SRAM_PINS-1:0] sram_enable;
-+  string sram_pin_name [SRAM_PINS];
 +
-+  for (genvar m = 0; m < 4; m++) begin : g_sram_pin
-+    assign sram_clock[m] = dut.u_digest.g_ring[m].u_ram.u_macro.clk;
-+    assign sram_enable[m] = dut.u_digest.g_ring[m].u_ram.u_clock_gate.enable;
-+    assign sram_clock[4 + m] = dut.u_hold.g_hold_ram[m].u_ram.u_macro.clk;
-+    assign sram_enable[4 + m] = dut.u_hold.g_hold_ram[m].u_ram.u_clock_gate.enable;
-+    initial begin
-+      sram_pin_name[m] = $sformatf("u_digest.g_ring[%0d].u_ram.u_macro/clk", m);
-+      sram_pin_name[4 + m] = $sformatf("u_hold.g_hold_ram[%0d].u_ram.u_macro/clk", m);
-+    end
-+  end
-+  assign sram_clock[8] = dut.u_hold.u_pointer_ram.u_macro.rclk;
-+  assign sram_enable[8] = dut.u_hold.u_pointer_ram.u_read_clock_gate.enable;
-+  assign sram_clock[9] = dut.u_hold.u_pointer_ram.u_macro.wclk;
-+  assign sram_enable[9] = dut.u_hold.u_pointer_ram.u_write_clock_gate.enable;
-+  assign sram_clock[10] = dut.u_tracker.u_tracker_ram.u_macro.rclk;
-+  assign sram_enable[10] = dut.u_tracker.u_tracker_ram.u_read_clock_gate.enable;
-+  assign sram_clock[11] = dut.u_tracker.u_tracker_ram.u_macro.wclk;
-+  assign sram_enable[11] = dut.u_tracker.u_tracker_ram.u_write_clock_gate.enable;
-+  initial begin
-+    sram_pin_name[8] = "u_hold.u_pointer_ram.u_macro/rclk";
-+    sram_pin_name[9] = "u_hold.u_pointer_ram.u_macro/wclk";
-+    sram_pin_name[10] = "u_tracker.u_tracker_ram.u_macro/rclk";
-+    sram_pin_name[11] = "u_tracker.u_tracker_ram.u_macro/wclk";
++  always @(posedge ports.scan_en) begin
++    $assertoff(0, checks);
++    isv_sram_probe_pkg::scan_window = 1;
 +  end
 +
-+  function automatic string sram_macro_name(int macro);
-+    if (macro < 4) return $sformatf("u_digest.g_ring[%0d].u_ram.u_macro", macro);
-+    if (macro < 8) return $sformatf("u_hold.g_hold_ram[%0d].u_ram.u_macro", macro - 4);
-+    return macro == 8 ? "u_hold.u_pointer_ram.u_macro" : "u_tracker.u_tracker_ram.u_macro";
-+  endfunction
-+
-+  bit scan_window = 0;
-+  bit scan_reported = 0;
-+  int scan_windows = 0;
-+  int scan_cycles = 0;
-+  int sram_edges [SRAM_PINS] = '{default: 0};
-+  int sram_enable_cycles [SRAM_PINS] = '{default: 0};
-+  int sram_words_changed [SRAM_MACROS] = '{default: 0};
-+  logic [SRAM_PINS-1:0] sram_clock_last = '0;
-+
-+  // One process counts the edges of every pin, so that the counters have a
-+  // single writer.
-+  always @(sram_clock) begin
-+    for (int k = 0; k < SRAM_PINS; k++) begin
-+      if (scan_window && sram_clock[k] === 1'b1 && sram_clock_last[k] !== 1'b1) sram_edges[k]++;
++  always @(negedge ports.scan_en) begin
++    $asserton(0, checks);
++    if (isv_sram_probe_pkg::scan_window) begin
++      isv_sram_probe_pkg::scan_window = 0;
++      isv_sram_probe_pkg::windows++;
 +    end
-+    sram_clock_last = sram_clock;
 +  end
 +
 +  // An enable counts in a cycle where it is high at the falling edge of clk,
 +  // from which on the latch is open.
 +  always @(negedge ports.clk) begin
-+    if (scan_window) begin
-+      scan_cycles++;
-+      for (int k = 0; k < SRAM_PINS; k++) begin
-+        if (sram_enable[k] === 1'b1) sram_enable_cycles[k]++;
-+      end
-+    end
-+  end
-+
-+  // Macro words before and after each window
-+  logic [63:0] ring_words [2][4][256];
-+  logic [127:0] hold_words [2][4][256];
-+  logic [63:0] pointer_words [2][128];
-+  logic [63:0] tracker_words [2][128];
-+
-+  task automatic take_sram_words(int when);
-+    ring_words[when][0] = dut.u_digest.g_ring[0].u_ram.u_macro.memory;
-+    ring_words[when][1] = dut.u_digest.g_ring[1].u_ram.u_macro.memory;
-+    ring_words[when][2] = dut.u_digest.g_ring[2].u_ram.u_macro.memory;
-+    ring_words[when][3] = dut.u_digest.g_ring[3].u_ram.u_macro.memory;
-+    hold_words[when][0] = dut.u_hold.g_hold_ram[0].u_ram.u_macro.memory;
-+    hold_words[when][1] = dut.u_hold.g_hold_ram[1].u_ram.u_macro.memory;
-+    hold_words[when][2] = dut.u_hold.g_hold_ram[2].u_ram.u_macro.memory;
-+    hold_words[when][3] = dut.u_hold.g_hold_ram[3].u_ram.u_macro.memory;
-+    pointer_words[when] = dut.u_hold.u_pointer_ram.u_macro.memory;
-+    tracker_words[when] = dut.u_tracker.u_tracker_ram.u_macro.memory;
-+  endtask
-+
-+  // The core reads frozen macros in a window, so its outputs are not judged
-+  // there. It is in reset again when scan_en falls.
-+  always @(posedge ports.scan_en) begin
-+    $assertoff(0, checks);
-+    take_sram_words(0);
-+    scan_window = 1;
-+  end
-+
-+  always @(negedge ports.scan_en) begin
-+    $asserton(0, checks);
-+    if (scan_window) begin
-+      scan_window = 0;
-+      scan_windows++;
-+      take_sram_words(1);
-+      for (int a = 0; a < 256; a++) begin
-+        for (int m = 0; m < 4; m++) begin
-+          if (ring_words[1][m][a] !== ring_words[0][m][a]) sram_words_changed[m]++;
-+          if (hold_words[1][m][a] !== hold_words[0][m][a]) sram_words_changed[4 + m]++;
-+        end
-+        if (a < 128 && pointer_words[1][a] !== pointer_words[0][a]) sram_words_changed[8]++;
-+        if (a < 128 && tracker_words[1][a] !== tracker_words[0][a]) sram_words_changed[9]++;
-+      end
++    if (isv_sram_probe_pkg::scan_window) begin
++      isv_sram_probe_pkg::cycles++;
 +    end
 +  end
 +
 +  // Figures of all windows, when the bench asks for them
++  bit scan_reported = 0;
++  int total_words = 0;
++  int total_kept = 0;
 +  always @(negedge ports.clk) begin
 +    if (env != null && env.scan_report_due && !scan_reported) begin
-+      int words;
-+      int kept;
 +      scan_reported = 1;
-+      words = 0;
-+      kept = 0;
-+      for (int k = 0; k < SRAM_PINS; k++) begin
-+        $display("scan_hold: pin %s: %0d rising edges, enable high in %0d of %0d cycles", sram_pin_name[k],
-+                 sram_edges[k], sram_enable_cycles[k], scan_cycles);
++      foreach (isv_sram_probe_pkg::edges[pin]) begin
++        $display("scan_hold: pin %s: %0d rising edges, enable high in %0d of %0d cycles", pin,
++                 isv_sram_probe_pkg::edges[pin], isv_sram_probe_pkg::enable_cycles[pin], isv_sram_probe_pkg::cycles);
++        env.check(isv_sram_probe_pkg::edges[pin] == 0,
++                  $sformatf("scan_hold: %0d rising edges at %s with scan_en high", isv_sram_probe_pkg::edges[pin], pin));
++        env.check(isv_sram_probe_pkg::enable_cycles[pin] > 0,
++                  $sformatf("scan_hold: the enable of %s never rose with scan_en high", pin));
 +      end
-+      for (int m = 0; m < SRAM_MACROS; m++) begin
-+        words += scan_windows * (m < 8 ? 256 : 128);
-+        kept += scan_windows * (m < 8 ? 256 : 128) - sram_words_changed[m];
-+        $display("scan_hold: macro %s: %0d words changed", sram_macro_name(m), sram_words_changed[m]);
++      foreach (isv_sram_probe_pkg::words_changed[macro]) begin
++        total_words += isv_sram_probe_pkg::words_compared[macro];
++        total_kept += isv_sram_probe_pkg::words_compared[macro] - isv_sram_probe_pkg::words_changed[macro];
++        $display("scan_hold: macro %s: %0d of %0d words changed", macro, isv_sram_probe_pkg::words_changed[macro],
++                 isv_sram_probe_pkg::words_compared[macro]);
++        env.check(isv_sram_probe_pkg::words_changed[macro] == 0, $sformatf("scan_hold: %0d words of %s changed with scan_en high",
++                                                        isv_sram_probe_pkg::words_changed[macro], macro));
++        env.check(isv_sram_probe_pkg::words_compared[macro] == isv_sram_probe_pkg::windows * isv_sram_probe_pkg::words[macro],
++                  $sformatf("scan_hold: %0d words of %s compared, not %0d", isv_sram_probe_pkg::words_compared[macro], macro,
++                            isv_sram_probe_pkg::windows * isv_sram_probe_pkg::words[macro]));
 +      end
-+      $display("scan_hold: %0d of %0d macro words kept over %0d windows of %0d cycles in all", kept, words,
-+               scan_windows, scan_cycles);
-+      env.check(scan_windows > 0, "scan_hold: scan_en never rose");
-+      for (int k = 0; k < SRAM_PINS; k++) begin
-+        env.check(sram_edges[k] == 0, $sformatf("scan_hold: %0d rising edges at %s with scan_en high", sram_edges[k],
-+                                                sram_pin_name[k]));
-+        env.check(sram_enable_cycles[k] > 0, $sformatf("scan_hold: the enable of %s never rose with scan_en high",
-+                                                       sram_pin_name[k]));
-+      end
-+      for (int m = 0; m < SRAM_MACROS; m++) begin
-+        env.check(sram_words_changed[m] == 0, $sformatf("scan_hold: %0d words of %s changed with scan_en high",
-+                                                        sram_words_changed[m], sram_macro_name(m)));
-+      end
++      $display("scan_hold: %0d of %0d macro words kept over %0d windows of %0d cycles in all", total_kept, total_words,
++               isv_sram_probe_pkg::windows, isv_sram_probe_pkg::cycles);
++      env.check(isv_sram_probe_pkg::windows > 0, "scan_hold: scan_en never rose");
++      env.check(isv_sram_probe_pkg::edges.num() == SRAM_PINS,
++                $sformatf("scan_hold: %0d SRAM clock pins probed, not %0d", isv_sram_probe_pkg::edges.num(), SRAM_PINS));
++      env.check(isv_sram_probe_pkg::words_changed.num() == SRAM_MACROS,
++                $sformatf("scan_hold: %0d macros probed, not %0d", isv_sram_probe_pkg::words_changed.num(), SRAM_MACROS));
 +      env.scan_report_done = 1;
 +    end
 +  end
@@ -236,3 +172,96 @@
    // Watchdog
    initial begin
      int limit_us;
+@@ -199,3 +276,92 @@
+   end
+ 
+ endmodule
++
++// One probe in each macro model, with the macro's clock and enable pins
++module isv_sram_probe #(
++  parameter int PINS = 1,
++  parameter int WORDS = 256,
++  parameter int WIDTH = 64,
++  parameter string PIN_NAMES = "clk"
++) (
++  input logic [PINS-1:0] clocks,
++  input logic [PINS-1:0] enables,
++  input logic [WIDTH-1:0] memory [WORDS]
++);
++
++  string macro;
++  string pins [PINS];
++  logic [PINS-1:0] last = '0;
++  logic [WIDTH-1:0] earlier [WORDS];
++
++  initial begin
++    string path;
++    int split;
++    // The macro's name below the bench and its design instance
++    path = $sformatf("%m");
++    macro = path;
++    for (int at = 0; at + 8 <= path.len(); at++) begin
++      if (path.substr(at, at + 7) == ".u_probe") begin
++        macro = path.substr(0, at - 1);
++        break;
++      end
++    end
++    for (int dots = 0; dots < 2; dots++) begin
++      int at;
++      at = 0;
++      while (at < macro.len() && macro[at] != ".") at++;
++      macro = macro.substr(at + 1, macro.len() - 1);
++    end
++    split = 0;
++    for (int k = 0; k < PINS; k++) begin
++      string pin;
++      pin = "";
++      while (split < PIN_NAMES.len() && PIN_NAMES[split] != " ") begin
++        pin = {pin, string'(PIN_NAMES[split])};
++        split++;
++      end
++      split++;
++      pins[k] = {macro, "/", pin};
++      isv_sram_probe_pkg::edges[pins[k]] = 0;
++      isv_sram_probe_pkg::enable_cycles[pins[k]] = 0;
++    end
++    isv_sram_probe_pkg::words_changed[macro] = 0;
++    isv_sram_probe_pkg::words_compared[macro] = 0;
++    isv_sram_probe_pkg::words[macro] = WORDS;
++  end
++
++  always @(clocks) begin
++    for (int k = 0; k < PINS; k++) begin
++      if (isv_sram_probe_pkg::scan_window && clocks[k] === 1'b1 && last[k] !== 1'b1) begin
++        isv_sram_probe_pkg::edges[pins[k]]++;
++      end
++    end
++    last = clocks;
++  end
++
++  always @(isv_sram_probe_pkg::cycles) begin
++    for (int k = 0; k < PINS; k++) begin
++      if (enables[k] === 1'b1) isv_sram_probe_pkg::enable_cycles[pins[k]]++;
++    end
++  end
++
++  initial begin
++    forever begin
++      wait (isv_sram_probe_pkg::scan_window);
++      earlier = memory;
++      wait (!isv_sram_probe_pkg::scan_window);
++      for (int a = 0; a < WORDS; a++) begin
++        if (memory[a] !== earlier[a]) isv_sram_probe_pkg::words_changed[macro]++;
++      end
++      isv_sram_probe_pkg::words_compared[macro] += WORDS;
++    end
++  end
++
++endmodule
++
++bind fakeram_256x64 isv_sram_probe #(.PINS(1), .WORDS(256), .WIDTH(64), .PIN_NAMES("clk"))
++  u_probe (.clocks(clk), .enables(ce_in), .memory(memory));
++bind fakeram_256x128 isv_sram_probe #(.PINS(1), .WORDS(256), .WIDTH(128), .PIN_NAMES("clk"))
++  u_probe (.clocks(clk), .enables(ce_in), .memory(memory));
++bind fakeregfile_128x64 isv_sram_probe #(.PINS(2), .WORDS(128), .WIDTH(64), .PIN_NAMES("rclk wclk"))
++  u_probe (.clocks({wclk, rclk}), .enables({wen_in, ren_in}), .memory(memory));

@@ -79,3 +79,53 @@ $(FINAL_DIR)/$(TOP).odb: $(FINAL_DIR)/inputs.sha
 $(FINAL_DEF) $(FINAL_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).odb
 
 include $(ECO_HOME)/tests.mk
+
+# Timing of scan_en into the clock gates
+# In the shift mode at SS and FF on sign-off's extraction. The release's
+# layout has no such path, so the check must fail on it.
+ECO_SCAN_EN = CHECK_CORNER=$(1) CHECK_SPEF=$(2)/$(TOP).routed.spef FLOW_INPUT=$(2)/$(TOP).def THREADS=$(THREADS) \
+  openroad -no_splash -exit $(ECO_HOME)/scan_en_paths.tcl > $(3) 2>&1
+.PHONY: eco-scan-en eco-scan-en-negative
+eco-scan-en: $(FINAL_DIR)/$(TOP).routed.spef
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for corner in SS FF; do \
+	  $(call ECO_SCAN_EN,$$corner,$(FINAL_DIR),$(CHECK_DIR)/scan_en_$$corner.log) || status=1; \
+	  grep "^scan_en paths\|^FAIL" $(CHECK_DIR)/scan_en_$$corner.log || { tail -5 $(CHECK_DIR)/scan_en_$$corner.log; status=1; }; \
+	done; exit $$status
+eco-scan-en-negative: $(ECO_BASE)/$(TOP).routed.spef
+	@mkdir -p $(CHECK_DIR)
+	@$(call ECO_SCAN_EN,SS,$(ECO_BASE),$(CHECK_DIR)/scan_en_release.log); status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL: no path from scan_en" $(CHECK_DIR)/scan_en_release.log; then \
+	  echo "bad input caught: no scan_en path on the release's layout"; \
+	  else echo "bad input not caught: no scan_en path on the release's layout"; exit 1; fi
+
+# Change list
+# The nets routed again and the shapes added and removed on each layer
+# against the release's DEF, with the sign-off DRC windows that they touch.
+ECO_WINDOWS := $(FLOW)/changed_windows.txt
+.PHONY: eco-changes
+eco-changes: $(ECO_WINDOWS)
+$(ECO_WINDOWS): $(FINAL_DEF) $(ECO_BASE)/$(TOP).def $(ECO_HOME)/wires.py
+	python3 $(ECO_HOME)/wires.py changes $(ECO_BASE)/$(TOP).def $(FINAL_DEF) $(ECO_WIRES)/routed.txt $@ \
+	  > $(FLOW)/changes.txt || { cat $(FLOW)/changes.txt; rm -f $@; exit 1; }
+	@cat $(FLOW)/changes.txt
+
+# Sign-off of the ECO
+# The release's checks on the ECO's database, the ECO's own tests, and
+# sign-off of its configuration. The spares that the ECO uses are wired up,
+# every other one stays tied.
+export CHECK_SPARES_USED := $(ECO_USED_SPARES)
+.PHONY: eco-signoff
+eco-signoff: $(FINAL_GDS) $(FINAL_SPEF) $(ROUTED_SPEF) $(ECO_USED_SPARES)
+	@status=0; \
+	$(MAKE) -s ECO=$(ECO) eco-changes || status=1; \
+	$(MAKE) -s ECO=$(ECO) check-targets check-targets-negative || status=1; \
+	$(MAKE) -s ECO=$(ECO) eco-scan-en eco-scan-en-negative || status=1; \
+	$(MAKE) -s ECO=$(ECO) eco-bench eco-bench-mutant eco-shift eco-shift-negative || status=1; \
+	$(MAKE) -s ECO=$(ECO) equivalence-final equivalence-final-negative || status=1; \
+	$(MAKE) -s ECO=$(ECO) path-tables record-tables-negative || status=1; \
+	$(MAKE) -s ECO=$(ECO) views check-views check-views-negative || status=1; \
+	signoff run signoff/isv_$(ECO).toml || status=1; \
+	$(MAKE) -s ECO=$(ECO) slack-match slack-match-negative || status=1; \
+	$(MAKE) -s ECO=$(ECO) power-breakdown power-breakdown-negative || status=1; \
+	exit $$status

@@ -36,31 +36,46 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 # One path each way to every latch
+# scan_en may reach a latch while it is open, and then borrows time from the
+# clock gate's AND, whose gating check after the latch gives the margin left.
 set latches [get_cells -hierarchical $eco_latch_pattern]
 if {[llength $latches] != $eco_gate_count} {
   fail "[llength $latches] SRAM clock gate latches, not $eco_gate_count"
 }
-set worst [dict create max 1e9 min 1e9]
+proc slack_of {paths what} {
+  if {![llength $paths]} {
+    fail "no path $what"
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+set worst [dict create setup 1e9 gating 1e9 hold 1e9]
 set table {}
 foreach latch $latches {
-  set pin [get_pins -of_objects $latch -filter "direction == input && name == D"]
-  set row [list [get_full_name $latch]]
-  foreach delay {max min} {
-    set paths [find_timing_paths -from [get_ports scan_en] -to $pin -path_delay $delay]
-    if {![llength $paths]} {
-      fail "no $delay path from scan_en to [get_full_name $pin]"
+  set name [get_full_name $latch]
+  set data [get_pins -of_objects $latch -filter "direction == input && name == D"]
+  set output [get_pins -of_objects $latch -filter "direction == output"]
+  set setup [slack_of [find_timing_paths -from [get_ports scan_en] -to $data -path_delay max] "from scan_en to $name"]
+  # The timer infers no gating check at some ANDs (the pointer RAM's write
+  # clock), which then show as a dash.
+  set after [find_timing_paths -through $output -path_delay max]
+  set gating [expr {[llength $after] ? [[lindex $after 0] slack] * 1e12 : "-"}]
+  set hold [slack_of [find_timing_paths -from [get_ports scan_en] -to $data -path_delay min] "from scan_en to $name"]
+  lappend table [list $name $setup $gating $hold]
+  foreach kind {setup gating hold} {
+    if {[set $kind] ne "-"} {
+      dict set worst $kind [expr {min([dict get $worst $kind], [set $kind])}]
     }
-    set slack [expr {[[lindex $paths 0] slack] * 1e12}]
-    lappend row [format %.1f $slack]
-    dict set worst $delay [expr {min([dict get $worst $delay], $slack)}]
   }
-  lappend table $row
 }
+puts [format "%-70s %9s %9s %9s" latch setup gating hold]
 foreach row [lsort -index 0 $table] {
-  puts [format "%-80s setup %8s  hold %8s" {*}$row]
+  puts [format "%-70s %9.1f %9s %9.1f" [lindex $row 0] [lindex $row 1] \
+    [expr {[lindex $row 2] eq "-" ? "-" : [format %.1f [lindex $row 2]]}] [lindex $row 3]]
 }
-puts [format "scan_en paths at %s: %d latches, worst setup %+.1f ps, worst hold %+.1f ps" \
-  $corner [llength $latches] [dict get $worst max] [dict get $worst min]]
-if {[dict get $worst max] < 0 || [dict get $worst min] < 0} {
-  fail "a scan_en path misses at $corner"
+puts [format "scan_en paths at %s: %d latches, worst setup %+.1f ps, gating %+.1f ps, hold %+.1f ps" \
+  $corner [llength $latches] [dict get $worst setup] [dict get $worst gating] [dict get $worst hold]]
+dict for {kind slack} $worst {
+  if {$slack < 0} {
+    fail "a scan_en path misses $kind at $corner"
+  }
 }
