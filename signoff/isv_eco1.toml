@@ -78,18 +78,19 @@ sources.VSS = [
   ["M9", 181.16, 147.0], ["M9", 181.16, 155.0], ["M9", 181.16, 161.0],
 ]
 
-# Macros, with our own simulation models
+# Macros, with our own simulation models as the ECO patches them: they count
+# their accesses for the bench's scan_hold run.
 [[macro]]
 name = "fakeram_256x128"
-model = ["rtl/macros/fakeram_256x128.sv"]
+model = ["$eco/src/rtl/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.sv"]
+model = ["$eco/src/rtl/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["rtl/macros/fakeregfile_128x64.sv"]
+model = ["$eco/src/rtl/macros/fakeregfile_128x64.sv"]
 
 # Scan
 [[inserted]]

@@ -2,12 +2,15 @@
 
 ECO_HOME := eco/eco1
 ECO_BASE := $(LAYOUT_FLOW)/final
-ECO_PATCHES := $(ECO_HOME)/rtl.patch $(ECO_HOME)/bench.patch
+ECO_PATCHES := $(ECO_HOME)/rtl.patch $(ECO_HOME)/models.patch $(ECO_HOME)/bench.patch
 ECO_DESIGN := $(FLOW)/design.json
 
 # Patched sources
-# A copy of the release's RTL and bench with the ECO's patches applied, and a
-# design description that names the copy. The bench gains a run of its own.
+# A copy of the release's RTL, macro models and bench with the ECO's patches
+# applied, and a design description that names the copy. The bench gains a
+# run of its own, and the models count their accesses for it. The model that
+# holds the counts' package goes first.
+ECO_MACRO_MODELS = $(addprefix $(ECO_SRC)/rtl/macros/,fakeram_256x128.sv fakeram_256x64.sv fakeregfile_128x64.sv)
 ECO_BENCH_RUNS := +test=scan_hold +seed=11
 ECO_SOURCES := $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv) design.json
 .PHONY: eco-src

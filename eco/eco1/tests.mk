@@ -9,9 +9,9 @@ comma := ,
 # Bench files of a patched copy, in design.json's order
 ECO_BENCH_LIST = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
   print(" ".join(design["files"] + design["bench"]["files"]))' $(ECO_DESIGN)
-ECO_BENCH = $(SIMULATOR) sim --top isv_tb $(SIM_OPTIONS) $(MACRO_MODELS) $(1) $(ECO_BENCH_RUNS)
+ECO_BENCH = $(SIMULATOR) sim --top isv_tb $(SIM_OPTIONS) $(ECO_MACRO_MODELS) $(1) $(ECO_BENCH_RUNS)
 ECO_BENCH_VERILATOR = verilator --binary --timing --assert -j $(SIM_THREADS) -Wno-fatal --top-module isv_tb \
-  -Mdir $(ECO_TESTS)/verilator -o isv_tb $(MACRO_MODELS) $(1)
+  -Mdir $(ECO_TESTS)/verilator -o isv_tb $(ECO_MACRO_MODELS) $(1)
 
 # Bench run
 # The run must end with BENCH PASS in the simulator and in Verilator, which
