@@ -327,9 +327,11 @@ later, with how the specification avoids it and the run that covers it.
        not change.
      - high
      - The ECO brings its own tests. The patched bench's run ``scan_hold``
-       raises ``scan_en`` in mid-traffic, counts rising edges at all 12 SRAM
-       clock pins, compares every word and sees every enable rise (the clock
-       gate without its ``scan_en`` term must fail it at all 12 pins). The
+       raises ``scan_en`` in mid-traffic and reads the access counts that the
+       patched macro models keep, since the bench may not reach inside the
+       design: no rising edge at any of the 12 SRAM clock pins, no word
+       changed, every enable raised (the clock gate without its ``scan_en``
+       term must fail it at all 12 pins). The
        gate-level shift on the ECO's final netlist loads every macro, shifts
        all 16 chains with random data that raises every enable, and reads
        every word back. It must fail on release 1.3's netlist and on a copy

@@ -18,6 +18,7 @@ R4   81893dd  GDS, full sign-off  +38.5     0         +11.4      0         0    
 R5   0007eb4  GDS, full sign-off  +79.5     0         +13.2      0         0    23,297      trunk for sign-off's extraction
 R6   f9c5a30  GDS, full sign-off  +122.6    0         +14.1      0         0    23,383      SRAM clock gates; 66.3 mW at TT
 R7   f4fee5b  GDS, full sign-off  +178.7    0         +14.2      0         0    23,453      806 spare cells; south branch's balance
+R8   @R8@  ECO 1, sign-off     +159.8    0         +14.2      0         0    23,453      SRAM clocks off in shift; 19 spares
 ===  =======  ==================  ========  ========  =========  ========  ===  ==========  ======================================
 
 From R1 on, slack is sign-off's, with extracted parasitics and propagated
@@ -37,9 +38,13 @@ to T8 on three draws each and the clock tree's trials),
 with a hand calculation, the clock trials A1 to A7 and the DRC windows read),
 ``r6_power.rst`` (R6, with the power breakdown by unit, kind and cause, and
 the trials R6a to R6j), ``r7_spares.rst`` (R7, the spare cells, with the
-trials R7a to R7e and the DRC windows read). ``signoff.csv`` holds the figures of R7 that the
-sign-off command compares later runs with; ``signoff run signoff/isv.toml
---record`` wrote it.
+trials R7a to R7e and the DRC windows read), ``r8_eco1.rst`` (R8, ECO 1 on
+R7, with its change list, the attempts at holding the other wires and the
+DRC windows that it changed). ``signoff.csv`` holds the figures that the
+sign-off command compares later runs with: those of R7 under ``isv``
+(``signoff run signoff/isv.toml --record``) and those of R8 under
+``isv_eco1`` (``signoff run signoff/isv_eco1.toml --record``).
 ``release_1.0.rst`` records the release of R4's layout as 1.0 (commit
 d28a3c0), ``release_1.1.rst`` that of R5's as 1.1, ``release_1.2.rst``
-that of R6's as 1.2, ``release_1.3.rst`` that of R7's as 1.3.
+that of R6's as 1.2, ``release_1.3.rst`` that of R7's as 1.3, ``release_1.4.rst``
+that of R8's, ECO 1 on 1.3, as 1.4.

@@ -84,7 +84,7 @@ diff -ruN a/tb/isv_bench.sv b/tb/isv_bench.sv
 diff -ruN a/tb/isv_tb.sv b/tb/isv_tb.sv
 --- a/tb/isv_tb.sv
 +++ b/tb/isv_tb.sv
-@@ -173,6 +173,81 @@
+@@ -173,6 +173,86 @@
    ap_host_ack_pulse: assert property (@(posedge ports.clk) disable iff (!rst_n || ack_injection_q)
      ports.rr_ack |=> !ports.rr_ack);
  
@@ -115,7 +115,6 @@ diff -ruN a/tb/isv_tb.sv b/tb/isv_tb.sv
 +  end
 +
 +  always @(negedge ports.scan_en) begin
-+    $asserton(0, checks);
 +    scan_windows++;
 +    foreach (isv_macro_counts_pkg::clock_edges[pin]) begin
 +      if (!window_edges.exists(pin)) window_edges[pin] = 0;
@@ -130,6 +129,12 @@ diff -ruN a/tb/isv_tb.sv b/tb/isv_tb.sv
 +      window_changes[macro] += isv_macro_counts_pkg::words_changed[macro]
 +                               - (changes_at_start.exists(macro) ? changes_at_start[macro] : 0);
 +    end
++
++    // The core is in reset as scan_en falls. In a netlist with scan flops
++    // the reset takes a few cycles once the flops stop shifting, so the
++    // checks resume later.
++    repeat (16) @(posedge ports.clk);
++    $asserton(0, checks);
 +  end
 +
 +  always @(negedge ports.clk) begin

@@ -132,3 +132,14 @@ eco-signoff: $(FINAL_GDS) $(FINAL_SPEF) $(ROUTED_SPEF) $(ECO_USED_SPARES)
 	$(MAKE) -s ECO=$(ECO) slack-match slack-match-negative || status=1; \
 	$(MAKE) -s ECO=$(ECO) power-breakdown power-breakdown-negative || status=1; \
 	exit $$status
+
+# Picture of one site
+# The tracker RAM's two clock gates with their AND2s and inverter (cluster
+# e09), and every net that the ECO routed again, in the layout around them.
+ECO_PICTURE_AREA := 40 66 60 86
+.PHONY: eco-picture
+eco-picture: doc/$(ECO)_site.png
+doc/$(ECO)_site.png: $(FINAL_DEF) $(ECO_HOME)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) PICTURE_NETS=$(ECO_WIRES)/routed.txt \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" openroad -no_splash -exit $(ECO_HOME)/picture.tcl > $(FLOW)/picture.log 2>&1
+	@test -s $@

@@ -10,121 +10,125 @@ checked against a CRC-32C digest of the original. It serves 128 sessions and is
 implemented flat on ASAP7 at 800 MHz under the long-life derates, with ten SRAM
 macros.
 
-![Routed layout of run R7, with cell density](doc/layout.png)
+![Routed layout of run R8 (ECO 1 on R7), with cell density](doc/layout.png)
 
-Release 1.3 is commit ce26023, the layout of run R7. It is release 1.2's design
-with 806 spare cells in 41 clusters, so that the block can be mended by
-metal-only ECOs on its masks: every standard-cell site lies within 25 um of a
-cluster, and each macro has a cluster of twice the gates beside its clock and
-enable pins ([doc/spares.png](doc/spares.png), specification section Spare
-cells). Its routed database, which `make gds` rebuilds from the release
-commit at 8 threads byte for byte, is the start of every ECO on 1.3. The
-RTL, pins, outline, constraints and targets are release 1.2's. From a fresh
-clone of the release commit, beside the locked files, `make signoff` and
-`signoff run signoff/isv.toml --release` both gave SIGNOFF PASS (30 checks
-passed each, the lock check and the power goal among them)
-([runs/release_1.3.rst](runs/release_1.3.rst)). Release 1.2, the layout of run
-R6, stays buildable from commit 7e0e0fb
-([runs/release_1.2.rst](runs/release_1.2.rst)), release 1.1 (R5) from
-c009147 and release 1.0 (R4) from d28a3c0.
+Release 1.4 is ECO 1 on release 1.3, the layout of run R8: a metal-only
+change that holds the SRAM clocks off while `scan_en` is high, so that the
+macros keep their words through a scan shift (specification, section SRAM
+clocks in test). Each of the 12 SRAM clock gates takes its enable through a
+spare AND2 with `scan_en` inverted by a spare inverter, ahead of its latch:
+19 of the 806 spares, 54 nets routed again on M2 to M5, no cell added,
+removed, moved or resized, and V5 to M9 (the clock trunk and the supply
+mesh) unchanged. The RTL, macro-model and bench changes are patches in
+`eco/eco1`, which `make ECO=eco1` applies to a copy, so release 1.3's
+sources are untouched and `make gds` still rebuilds its routed database, the
+ECO's start, byte for byte. `make signoff` builds both and signs off both
+configurations, `signoff/isv.toml` (release 1.3) and `signoff/isv_eco1.toml`
+(the ECO). @VERDICTS@ Release 1.3 (run R7) stays buildable from commit
+ce26023 ([runs/release_1.3.rst](runs/release_1.3.rst)), release 1.2 (R6)
+from 7e0e0fb, release 1.1 (R5) from c009147 and release 1.0 (R4) from
+d28a3c0.
 
 ## Targets and results
 
 The RTL was frozen at commit 1f43009 (its RTL is that of 32cc91d), and every
 later RTL change cites the report, review row or failing test that needs it.
-Two have come since: commit 9675f26, for review row M1 (the requester's take-
-over rule, which the bench run `+test=entries` fails without), and commit
-dea4128, the SRAM clock gates, for the power report of release 1.1 (each SRAM
-clock pin drew 2.15 mW whether the macro was accessed or not). The figures
-come from run R7, the layout of commit f4fee5b (the sign-off run with
-`--record` was on a663fb8, which adds the views built from it), unless a row
-names another run. Runs and their records are in
+Three have come since: commit 9675f26, for review row M1 (the requester's
+take-over rule, which the bench run `+test=entries` fails without), commit
+dea4128, the SRAM clock gates, for the power report of release 1.1, and ECO
+1 (`eco/eco1/rtl.patch`), for review row L5. The figures come from run R8,
+ECO 1's layout built by `make ECO=eco1` on commit @RELEASE@ from R7's routed
+database, and its sign-off with `--record` on b3a1c54 (the same layout),
+unless a row names another run. Runs and their records are in
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Message rate | at least 1000 per 1000 cycles | 1000 | R7, bench `+test=workload +seed=1` | met |
-| In-order latency | at most 9 cycles | 4 | R7, bench `+test=workload +seed=1` | met |
-| Power, TT, bench workload | at most 70.0 mW (release 1.2's goal, at least 10% below release 1.1's 85.7 mW) | 66.4 mW (61.9 mW at SS, 77.1 mW at FF); the spares draw 0.1 uW of it | R7 | met |
-| Placed slack, SS, ideal clocks | at least -62 ps (5% of the period) in every draw read | -35.5 ps on the default draw, the only one read | R7, `make place` | met |
-| Setup slack, SS, late cells 1.10 | not negative | +178.7 ps (func), +1023.5 ps (shift) | R7 | met |
-| Hold slack, FF, capture clock 1.08 late | not negative | +14.2 ps | R7 | met |
-| Static IR drop | at most 2.5% per rail | 1.14% VDD, 1.07% VSS | R7 | met |
-| DRC, LVS, routing | no violation | 0, pass, 0 | R7 | met |
-| Die area | at most 37,300 um2 | 37,215 um2 (227.45 x 163.62 um) | R7 | met |
-| Clock insertion, both extractions | at most 350 ps | 334.7 / 334.1 ps at SS, 253.6 / 249.1 ps at TT, 224.6 / 217.0 ps at FF (sign-off's / layout tool's) | R7, `make check-targets` | met |
-| Clock skew over every sink, both extractions | at most 80 ps | 60.6 / 59.6 ps at SS, 56.9 / 52.2 ps at TT, 60.3 / 52.7 ps at FF | R7, `make check-targets` | met |
-| Clock slew at every tree pin, both extractions | at most 60 ps | 54.4 / 52.8 ps at SS, 48.9 / 47.8 ps at TT, 48.3 / 46.9 ps at FF | R7, `make check-targets` | met |
-| Trunk wire on M6 and M7 | at least 95% | 98.6% of 1,678.4 um | R7, `make check-targets` | met |
-| SLVT share | at most 35% of cells | 9.1% | R7, `make check-targets` | met |
+| Message rate | at least 1000 per 1000 cycles | 1000 | R8, bench `+test=workload +seed=1` | met |
+| In-order latency | at most 9 cycles | 4 | R8, bench `+test=workload +seed=1` | met |
+| Power, TT, bench workload | at most 70.0 mW (release 1.2's goal, at least 10% below release 1.1's 85.7 mW) | 66.4 mW (R7: 61.9 mW at SS, 77.1 mW at FF); the ECO adds 0.7 uW | R8 | met |
+| Placed slack, SS, ideal clocks | at least -62 ps (5% of the period) in every draw read | -35.5 ps on the default draw, the only one read | R7 (R8 keeps its placement) | met |
+| Setup slack, SS, late cells 1.10 | not negative | +159.8 ps (func, R7 +178.7), +1023.5 ps (shift) | R8 | met, 18.9 ps below R7 |
+| Hold slack, FF, capture clock 1.08 late | not negative | +14.2 ps | R8 | met |
+| Static IR drop | at most 2.5% per rail | 1.14% VDD, 1.07% VSS | R8 (VDD), R7 (VSS) | met |
+| DRC, LVS, routing | no violation | 0, pass, 0 | R8 | met |
+| Die area | at most 37,300 um2 | 37,215 um2 (227.45 x 163.62 um) | R8 | met |
+| Clock insertion, both extractions | at most 350 ps | 334.7 / 334.1 ps at SS, 253.6 / 249.1 ps at TT, 224.6 / 217.0 ps at FF (sign-off's / layout tool's), R7's to 0.1 ps | R8, `make ECO=eco1 check-targets` | met |
+| Clock skew over every sink, both extractions | at most 80 ps | 60.6 / 59.6 ps at SS, 56.9 / 52.2 ps at TT, 60.3 / 52.7 ps at FF | R8, `check-targets` | met |
+| Clock slew at every tree pin, both extractions | at most 60 ps | 54.4 / 52.8 ps at SS, 48.9 / 47.8 ps at TT, 48.3 / 46.9 ps at FF | R8, `check-targets` | met |
+| Trunk wire on M6 and M7 | at least 95% | 98.6% of 1,678.4 um | R8, `check-targets` | met |
+| SLVT share | at most 35% of cells | 9.1% | R8, `check-targets` | met |
 | Outline and starting utilization | 1.4:1 at 52% | 223.13 x 159.30 um core (1.401:1), 52.54% | R7 | met |
-| Spare cells | about 1% of the placed cells, every standard-cell site within about 25 um of a cluster | 806 in 41 clusters (1.06% of the 76,347 other cells placed); farthest site 23.74 um from a cluster's centre | R7, `make check-floorplan`, `check-targets` | met |
-| Scan shift through every chain | all 16 chains | 16 of 16, the 51 spare flops off them | R7, `make scan-shift` | met |
+| Spare cells | about 1% of the placed cells, every standard-cell site within about 25 um of a cluster | 806 in 41 clusters; 19 used by ECO 1, the other 787 tied as placed; farthest site 23.74 um from a cluster's centre | R8, `check-targets` | met |
+| Scan shift through every chain | all 16 chains | 16 of 16 on the routed netlist, the 51 spare flops off them | R8, `make ECO=eco1 eco-shift` | met |
+| SRAM clocks during scan shift | no rising edge at any SRAM clock pin while `scan_en` is high, every word kept | 0 edges at 12 of 12 pins, 2,304 of 2,304 words kept (gate level); 0 edges, 0 words changed (bench `+test=scan_hold`) | R8, `eco-shift`, `eco-bench` | met |
+| `scan_en` into the SRAM clock gates, shift mode | not negative | setup met at SS (borrowing up to 202 ps of 4,963 ps) and FF (+375.5 ps), gating +4,611 ps, hold +199.8 ps at SS and +84.2 ps at FF | R8, `make ECO=eco1 eco-scan-en` | met |
 | No unknown control output after reset | none | none | R7, `make reset-x` | met |
-| Coverage, lines and branches | 90% each | 99.3%, 99.0% | R7 | met |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% | R7 | met |
-| Hand-off views | built and checked | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, derates; every port's model within 1.05 ps of flat timing | R7, `make views check-views` | met |
-| Record paths | the ten worst setup (SS) and hold (FF) paths within 1 ps of sign-off's slack | all twenty within 0.05 ps | R7, `make slack-match` | met |
-| Cells | about 50,000 placed (planned) | 55,949 synthesized, 90,320 routed, and the 806 spares | R7 | planned size corrected |
+| Coverage, lines and branches | 90% each | 99.3%, 99.0% | R8 | met |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% | R8 | met |
+| Hand-off views | built and checked | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, derates; every port's model within 1.05 ps of flat timing | R8, `make ECO=eco1 views check-views` | met |
+| Record paths | the ten worst setup (SS) and hold (FF) paths within 1 ps of sign-off's slack | @SLACKMATCH@ | R8, `make ECO=eco1 slack-match` | @SLACKSTATE@ |
+| ECO 1 | spares only: no cell added, removed, moved or resized; M6 to M9 unchanged | 0 added, 0 removed, 0 moved, 0 resized; 54 nets routed again; V5 to V8 and M6 to M9 unchanged | R8, sign-off's frozen check | met |
+| Cells | about 50,000 placed (planned) | 56,525 synthesized from the patched RTL, 90,320 routed, and the 806 spares | R8 | planned size corrected |
 | `RESEND_ENTRIES` | 8 to 32, nearest the planned size | 8 | P1, P2 | set |
 
-Against release 1.2, setup gained 56.1 ps (+178.7 ps: R6's worst path, from
-`out_ready` into the egress registers, is no longer among the ten worst)
-and hold 0.1 ps. The other rows with a margin lost some, and run record R7
-gives each with its reason. The clock insertion at SS is 334.7 ps where it
-was 328.0 ps, and the skew at SS 60.6 ps where it was 45.7 ps (TT and FF
-moved the same way by less): the tree builder's trees below the taps change
-with any change of the database, and the spares, though they have no clock,
-changed four taps' trees. In the trials the insertion at SS ranged from
-334.7 to 344.8 ps and the skew from 52.9 to 71.0 ps. A correction of the
-tap balance for the south branch, whose taps the routed wires make 10 ps
-later than the other taps against their estimate, took the insertion from
-344.8 to 334.7 ps. The skew's earliest registers hang below one tap (tap
-7), 15 ps before that tap's mean, and the tap stays 35.3 ps earlier than the
-latest one, just inside the 36 ps at which the ECO gives a tap another
-balance buffer. Both rows meet their targets (350 ps and 80 ps) with 15.3
-and 19.4 ps to spare. The clock slew lost 0.1 to 0.3 ps (at SS on the same pin as R6's),
-the power at TT rose by 0.11 mW (none of it the spares', whose leakage is
-0.1 uW), the static drop by 0.001 points and the SLVT share from 7.2% to
-9.1%, as the repairs after the new trees took 1,753 more cells to SLVT. The
-clock figures are the project's own (`make check-targets`), which reads both
-extractions of the routed wires, sign-off's (OpenROAD's, from the DEF) and
-the layout tool's, and fails where either is over. The power breakdown by
-unit, kind and cause is `make power-breakdown`, from sign-off's power check
-(run record R6 for its method).
+Against release 1.3, every figure but one is R7's or within 0.1 ps, 0.05
+points or 1 uW: the ECO adds two gates ahead of each SRAM clock gate's latch
+and 91 um of wire on M2 to M5. The exception is the setup slack at SS, which
+fell from +178.7 to +159.8 ps. The worst path is now the tracker RAM's read
+enable, from `u_ingress.i_valid`, which reaches its clock gate's latch
+through the spare AND2 43.3 ps later than before (46.8 ps for the AND2,
+whose input comes slowly down 17 um of wire). The slack of a latch counts
+to its opening edge: the path has the latch's open phase still to go before
+anything fails. A metal-only ECO cannot resize or move a cell to win it
+back, and no spare placement or tap point that we found came nearer (run
+record R8). The clock figures are the project's own (`make check-targets`),
+which reads both extractions of the routed wires, sign-off's (OpenROAD's,
+from the DEF) and the layout tool's, and fails where either is over. The
+power breakdown by unit, kind and cause is `make power-breakdown`, from
+sign-off's power check (run record R6 for its method).
 
 ## What is closed and what is open
 
-The design is signed off and released as 1.3. The sign-off command gives
-SIGNOFF PASS on the layout of run R7 with `--record` on commit a663fb8,
-which wrote runs/signoff.csv (29 checks passed, the lock check and the power
-goal among them), and from a fresh clone of the release commit ce26023 in
-`make signoff` and with `--release` (30 checks passed each). The project's own target
-checks (the clock on both extractions, with every SRAM clock pin as a sink,
-and the spares on the final layout), the floorplan checks with the spares,
-the scan shift and reset checks, the routed netlist's equivalence, the
-record tables' match with sign-off's slack, the power breakdown and the
-views' checks pass on it, each also failing on its bad input, so nothing
-stands in a pending list.
+The design is signed off and released as 1.4, ECO 1 on release 1.3.
+@CLOSEDVERDICTS@ The project's own checks pass on both layouts, each also
+failing on its bad input: on release 1.3's the target, floorplan, scan
+shift, reset, equivalence, record-table, power-breakdown and view checks; on
+the ECO's the same target, equivalence, record-table, power-breakdown and
+view checks, the ECO's change list, the `scan_en` timing into the SRAM clock
+gates, the bench run `scan_hold` with its mutant and the gate-level shift
+with its two bad netlists. Nothing stands in a pending list.
 
-Closed in 1.3: the layout carries spare cells for metal-only ECOs (806 in
-41 clusters, every standard-cell site within 23.74 um of a cluster), added
-after detailed placement, tied, held out of the chains and every repair, and
-checked on the placed and the final layout; the tap balance allows for the
-south branch's routed delay. Closed in 1.2: the SRAMs are clocked only in
-the cycles that access them (19.4 mW); the power is broken down by unit,
-kind and cause; every pin stays where release 1.1 put it.
+Closed in 1.4: the SRAM clocks are held off while `scan_en` is high, with 19
+spares and metal alone, and the macros keep their words through a scan shift
+(review rows L5, E1 to E3); the sign-off DRC deck has read every window that
+the ECO changed (@DRCWANTED@). Closed in 1.3: the layout carries spare cells
+for metal-only ECOs (806 in 41 clusters, every standard-cell site within
+23.74 um of a cluster). Closed in 1.2: the SRAMs are clocked only in the
+cycles that access them (19.4 mW); the power is broken down by unit, kind and
+cause; every pin stays where release 1.1 put it.
 
 These points are open or weak, and none of them is hidden by a waiver:
 
+- Setup at SS is 18.9 ps below release 1.3's (+159.8 against +178.7 ps), at
+  the tracker RAM's read clock gate, whose enable now passes the ECO's AND2
+  (section Targets and results). It is the slack to the latch's opening
+  edge, and a metal-only change cannot win it back.
 - The DRC deck samples 79 of the die's 391 windows a run. On release 1.3's
-  layout the default draw and 13 further seeds read 329 windows, with no
-  violation (run record R7, section DRC); the other 62, 53 of them more than
-  half over an SRAM, have not been read on it.
-- The SRAM clock gates have no test control, so a scan shift clocks and
-  writes the macros whenever the shifting flops raise their enables (review
-  row L5). The spares of release 1.3 are there for the metal-only ECO that
-  holds them off while `scan_en` is high; it is not made yet.
+  layout 329 windows were read; on the ECO's, @DRCREAD@ (run record R8,
+  section DRC). The windows that no seed read, most of them over an SRAM,
+  have not been checked against the deck on these layouts.
+- The ECO's tests shift with `scan_en` changing while `clk` is low only, and
+  the gate-level shift runs without delays, so a glitch through the spare
+  AND2 and the latch is not simulated; the timing check covers it.
+  The timer infers no gating check at the pointer and tracker RAMs' write
+  clock ANDs in the `scan_en` check, whose latches' paths arrive before the
+  latches open.
+- The bench run `scan_hold` stalls the core within a few cycles of each
+  `scan_en` window (the macros are frozen), so the digest and pointer-write
+  enables rise only 8 to 11 times over its eight windows; the bench's output
+  assertions are off inside the windows, and the core is reset before
+  `scan_en` falls.
 - The clock insertion and skew at SS lost 6.7 and 14.9 ps of margin against
   release 1.2 (section Targets and results): the tree builder's trees below
   the taps change with any change of the database.
@@ -138,7 +142,7 @@ These points are open or weak, and none of them is hidden by a waiver:
   which read the RTL without kit cells, though its bench and gate
   simulations model it. The SRAM clock gates are therefore written in the
   RTL as a latch and an AND gate, which synthesis maps to DLLx1 and AND2,
-  and have no test enable.
+  and take ``scan_en`` through the ECO's gate ahead of the latch.
 - The placement holds only the egress unit in a region, during global
   placement. The other units take their bands from their pins and macros, and
   the three draws read put each in the same band (run R4). The plan places the
@@ -182,10 +186,12 @@ also says which tool runs each step.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of the sources and bench, the flow through placement, the floorplan checks, equivalence and the early sign-off |
+| `bash .ci/run` | the test command: sign-off of the sources and bench and of ECO 1's patched copy, the flow through placement, the floorplan checks, equivalence and the early sign-off |
 | `make place` | synthesis, floorplan, scan swap, power grid, placement, stitching, detailed placement, spare cells |
 | `make gds` | the flow on to the clock tree, routing, fill, ECO and GDS |
-| `make signoff` | the project's own target checks, the scan shift and reset checks, the routed netlist's equivalence, the record tables, the hand-off views with their checks, the full sign-off and the power breakdown |
+| `make signoff` | release 1.3's checks and sign-off (the project's own target checks, the scan shift and reset checks, the routed netlist's equivalence, the record tables, the hand-off views with their checks, the full sign-off and the power breakdown), then ECO 1's (`make ECO=eco1 eco-signoff`) |
+| `make ECO=eco1 eco-layout` | ECO 1 on release 1.3's routed database, in `build/eco1`: the patched sources and their synthesis, the connections, the wire cuts, the routing with every other net held, the final database; `gds`, `views` and the other targets work on it with `ECO=eco1` |
+| `make ECO=eco1 eco-signoff` | ECO 1's change list, target, `scan_en` timing, bench, shift, equivalence, record-table and view checks, its sign-off (`signoff/isv_eco1.toml`) and power breakdown |
 | `make views` | the hand-off views in `build/views`; `make views-commit` copies the LEF and the Liberty models into `views/` |
 | `make check-views` | the views' reading, pin and timing-model checks (`check-views-negative` for the damaged ones) |
 | `make equivalence` | the placed netlist against the RTL |
