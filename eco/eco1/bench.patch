@@ -1,7 +1,16 @@
 diff -ruN a/tb/isv_bench.sv b/tb/isv_bench.sv
 --- a/tb/isv_bench.sv
 +++ b/tb/isv_bench.sv
-@@ -2600,6 +2600,71 @@
+@@ -420,7 +420,7 @@
+           if (vif.rr_req && vif.rr_ack_tag == vif.rr_tag) begin
+             if (model_checking) model.ack(vif.rr_tag);
+             last_ack_cycle = cycle;
+-            if (host_presenting && host_resend_on) schedule_resend(host_session, host_first, host_last);
++            if (host_presenting && host_resend_on && !scan_window) schedule_resend(host_session, host_first, host_last);
+             host_presenting = 0;
+           end else if (model_checking) begin
+             model.ack_error();
+@@ -2600,6 +2600,83 @@
        check_counters("entries");
      endtask
  
@@ -11,6 +20,9 @@ diff -ruN a/tb/isv_bench.sv b/tb/isv_bench.sv
 +    // soon stalls, so we take several short windows, each in fresh traffic.
 +    // The model is left out of the windows and the core is reset after each.
 +    bit scan_report_due = 0;
++    // In a netlist with scan flops the core's outputs are shifted data while
++    // scan_en is high, so the host answers no request from a window.
++    bit scan_window = 0;
 +    bit scan_report_done = 0;
 +
 +    task test_scan_hold();
@@ -34,8 +46,16 @@ diff -ruN a/tb/isv_bench.sv b/tb/isv_bench.sv
 +        @(negedge vif.clk);
 +        #0.1;
 +        model_checking = 0;
++        scan_window = 1;
 +        vif.scan_en = 1;
-+        wait_cycles(100);
++
++        // Random scan data, so that the shifting flops of a netlist raise
++        // the enables as traffic does in the RTL
++        repeat (100) begin
++          @(negedge vif.clk);
++          vif.scan_in = 16'($urandom);
++        end
++        vif.scan_in = '0;
 +
 +        // The core is put into reset before scan_en falls, so that the words
 +        // of the stalled core never reach the macros. The beat on the port is
@@ -54,6 +74,7 @@ diff -ruN a/tb/isv_bench.sv b/tb/isv_bench.sv
 +        set_presetn(1);
 +        repeat (4) @(posedge vif.pclk);
 +        wait_core_ready($sformatf("after scan_en window %0d", window));
++        scan_window = 0;
 +        sent.delete();
 +        model.reset();
 +        model_checking = 1;
@@ -73,7 +94,7 @@ diff -ruN a/tb/isv_bench.sv b/tb/isv_bench.sv
      task run();
        for (int s = 0; s < SESSIONS; s++) begin
          session_active[s] = 0;
-@@ -2635,6 +2700,7 @@
+@@ -2635,6 +2712,7 @@
          "resets": test_resets();
          "crossing": test_crossing();
          "entries": test_entries();
