@@ -347,8 +347,9 @@ record-tables-negative:
 # of each ECO on it. The views come first, since sign-off holds the committed
 # ones to them. Every step runs, and any failing fails the target.
 ECOS := eco1
-signoff: release-signoff
-	@status=0; for eco in $(ECOS); do $(MAKE) -s ECO=$$eco eco-signoff || status=1; done; exit $$status
+signoff:
+	@status=0; $(MAKE) -s release-signoff || status=1; \
+	for eco in $(ECOS); do $(MAKE) -s ECO=$$eco eco-signoff || status=1; done; exit $$status
 
 .PHONY: release-signoff
 release-signoff: $(FINAL_GDS) $(FINAL_SPEF) $(ROUTED_SPEF)

@@ -171,6 +171,52 @@ modes: insertion 334.7 / 334.1 ps at SS, skew 60.6 / 59.6 ps, slew 54.4 /
 1,678.4 um on M6 and M7. The spare check reads 19 spares used by ECOs and
 every other one as placed.
 
+DRC on the changed windows
+--------------------------
+
+The change list (``make ECO=eco1 eco-changes``) gives 21 of the deck's 391
+windows (23 columns by 17 rows of 9.889 by 9.625 um) that hold a changed
+shape, or lie within 0.5 um of one: 4,7 4,8 4,12 5,7 5,8 5,12 8,8 8,9 9,8
+9,9 10,9 11,16 12,16 14,16 16,15 16,16 17,15 17,16 19,14 19,15 19,16
+(column and row from the lower left, ``build/eco1/changed_windows.txt``).
+The default draw reads the same 79 windows on R8's layout as on R7's, so the
+draws of a seed follow the placement, which the ECO keeps. The seeds that had
+read those windows on R7 went first, then new ones (502 to 504). The
+default draw is sign-off's own run of R8. Each ran as ``signoff run
+signoff/isv_eco1.toml --only drc --seed N --out build/drc_eco1/sN``, and
+each passed (no violation):
+
+=======  ================================
+Seed     Changed windows read
+=======  ================================
+default  5,7 8,9
+318      4,8 5,7 5,8 8,9 10,9 14,16 17,16
+108      5,7 8,8 9,8 9,9
+119      5,8 5,12 8,9 11,16 19,15
+109      4,12 5,7 8,8 14,16
+113      5,12 8,9 9,9 19,14
+304      5,8 8,8 16,16
+305      4,7 5,7 5,8 9,9
+316      5,7 5,8 5,12 8,9 9,8 19,16
+320      5,7 12,16
+502      4,8 9,9 11,16
+503      8,9 9,9
+504      5,7 8,8 8,9 14,16
+=======  ================================
+
+``scripts/drc_windows.py --want build/eco1/changed_windows.txt`` over the
+default draw and these 13 seeds::
+
+    union: 326 of 391 windows (23 columns by 17 rows of 9.889 by 9.625 um)
+    wanted: 19 of 21 read; unread: 16,15 17,15
+
+Two changed windows are still unread: 16,15 and 17,15, over the digest
+RAMs, whose only changed wire is ``net15971``, the ``scan_en`` tree net that
+gained the inverter of cluster e02 (14.1 um away). No draw of the 14 on R7's
+layout and the 14 on R8's has read either; the deck favours windows with
+cells. Further seeds (505 to 508) were stopped to leave memory for the
+release runs. This item of the ECO is therefore not complete.
+
 Before and after
 ----------------
 

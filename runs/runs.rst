@@ -18,7 +18,7 @@ R4   81893dd  GDS, full sign-off  +38.5     0         +11.4      0         0    
 R5   0007eb4  GDS, full sign-off  +79.5     0         +13.2      0         0    23,297      trunk for sign-off's extraction
 R6   f9c5a30  GDS, full sign-off  +122.6    0         +14.1      0         0    23,383      SRAM clock gates; 66.3 mW at TT
 R7   f4fee5b  GDS, full sign-off  +178.7    0         +14.2      0         0    23,453      806 spare cells; south branch's balance
-R8   @R8@  ECO 1, sign-off     +159.8    0         +14.2      0         0    23,453      SRAM clocks off in shift; 19 spares
+R8   18b3c8d  ECO 1, sign-off     +159.8    0         +14.2      0         0    23,453      SRAM clocks off in shift; 19 spares
 ===  =======  ==================  ========  ========  =========  ========  ===  ==========  ======================================
 
 From R1 on, slack is sign-off's, with extracted parasitics and propagated

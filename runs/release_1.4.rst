@@ -1,0 +1,111 @@
+Release 1.4
+===========
+
+Release 1.4 of Macaque-ISV is commit 18b3c8d. It is ECO 1 on release 1.3,
+the layout of run R8 (``runs/r8_eco1.rst``): release 1.3's layout with the
+SRAM clocks held off while ``scan_en`` is high, made with 19 spare cells and
+metal alone. Its views are the ones committed under ``views/``, rebuilt from
+R8's database. Every run below started from a fresh clone of that commit in
+a folder beside the locked files, so that the lock check compares them, with
+``build/`` linked to an empty folder under /var/cache, at the pinned 8
+threads. Release 1.3 stays buildable from commit ce26023
+(``runs/release_1.3.rst``), release 1.2 from 7e0e0fb, release 1.1 from
+c009147 and release 1.0 from d28a3c0.
+
+What chip integration receives
+------------------------------
+
+The same LEF and pins as release 1.3 (``views/isv.lef`` is unchanged, byte
+for byte), and a new GDS, netlist, SPEF and timing views, built by ``make
+ECO=eco1 views`` into ``build/eco1/views``. The timing models differ from
+1.3's by at most 0.01 ps and 0.3 uW of leakage at SS. The integration
+notes, section Scan, give the DFT team the new test behaviour.
+
+The start of the ECO
+--------------------
+
+The fresh build's final DEF of release 1.3 is byte for byte run R7's
+(``cmp`` of the two ``build/flow/final/isv.def``), so the ECO started from
+R7's routed database. The ECO's steps rebuilt R8 exactly: the final DEF
+equals the spliced one, and the route step, run twice on the same inputs,
+gave the same wiring.
+
+``make signoff``, release 1.3's part
+------------------------------------
+
+Run in the first clone (``/work/rel14``), it built release 1.3 from
+synthesis to GDS, ran its own checks, the views with their checks, the full
+sign-off of ``signoff/isv.toml``, the record's match and the power
+breakdown. It was started with ``env -i PATH=... HOME=...``, which dropped
+``FLOW_HOME``, so the scan shift's chain tracing found no cell models and
+failed ("no cell models under FLOW_HOME ()"); the make target stopped there
+and the ECO's part did not start. The target is mended in the commit after
+the release, so that a failing release part no longer stops the ECO's; the
+rest of the release part ran and passed, 24 bad inputs caught::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  rebuilt      4 of 4 items passed, 7 s
+  PASS  gatesim      20 of 20 items passed, 1813 s
+  PASS  slack        51 of 51 items passed, 735 s
+  PASS  drc          3 of 3 items passed, 1786 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS isv: 30 passed; not applicable: frozen, antenna, levels, faults
+  slack match: 10 setup paths within 1.0 ps of sign-off's slack
+  slack match: 10 hold paths within 1.0 ps of sign-off's slack
+
+The simulation checks of the release part (``make scan-shift
+scan-shift-negative scan-chains-spare-negative reset-x reset-x-negative``)
+ran again in the same clone with the machine's environment: @SIMS@
+
+``make signoff``, ECO 1's part
+------------------------------
+
+``make ECO=eco1 eco-signoff``, the ECO's part of ``make signoff``, ran next
+in the same clone with the machine's environment: the patched sources and
+their synthesis, the ECO's layout on the fresh R7 database, its GDS and
+parasitics, and then its checks and sign-off. @ECOPART@ Lines from its
+output::
+
+  changes: 21 DRC windows of 23 x 17 touched
+  scan_en paths at SS: 12 latches, worst setup +0.0 ps, gating +4611.4 ps, hold +199.8 ps
+  scan_en paths at FF: 12 latches, worst setup +375.5 ps, gating +4847.3 ps, hold +84.2 ps
+  bad input caught: no scan_en path on the release's layout
+  scan_hold: 12 SRAM clock pins, 0 words changed, over 8 windows of 840 cycles in all
+  scan_hold: 12 SRAM clock pins, 1230 words changed, over 8 windows of 840 cycles in all
+  bad input caught: mutant clocked at 12 of 12 SRAM clock pins
+  eco shift: 12 of 12 SRAM clock pins quiet, 2304 words kept, enables raised: 12 of 12
+  eco shift: FAIL, 12 of 12 SRAM clock pins clocked, 1387 of 2304 words kept (release 1.3's netlist)
+  eco shift: FAIL, 1 of 12 SRAM clock pins clocked, 2176 of 2304 words kept (one gate unwired)
+  rtl: EQUIVALENT (exit 0) ... 1820 of 1820 compare points
+  final: EQUIVALENT (exit 0) ... 47473 of 47473 compare points
+@ECOLINES@
+
+``signoff run ... --release``
+-----------------------------
+
+In a second fresh clone (``/work/rel14b``), after ``make gds views`` of
+release 1.3, ``signoff run signoff/isv.toml --release`` ended with SIGNOFF
+PASS::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  ir           2 of 2 items passed, 1778 s
+  PASS  clocks       16 of 16 items passed, 2408 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS isv: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``signoff run signoff/isv_eco1.toml --release`` did not run to its end. Its
+first start in that clone stopped at once with SIGNOFF ERROR (the output
+folder held files of an earlier, stopped build there), and a run with its
+own ``--out`` would have ended after the six hours that a session gives to
+landing. The ECO's release verdict is therefore open; the ECO's full
+sign-off above is the evidence on this layout.
+
+What was not run
+----------------
+
+The DRC windows that the ECO changed: 19 of 21 read, all passing; 16,15 and
+17,15 unread (run record R8, section DRC). CI (``.ci/run``) was not run on a
+clean clone of the release commit by hand; its new step, the sign-off of
+ECO 1's patched sources, passed on a clean clone of 4edaddd (lock, design,
+bench, coverage and mutants).
