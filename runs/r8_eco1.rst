@@ -6,7 +6,12 @@ takes its enable through a spare AND2 whose other input is ``scan_en``
 inverted by a spare inverter, ahead of the gate's latch. It is made on R7's
 routed database with spares and metal alone, by ``make ECO=eco1
 eco-layout`` (the scripts in ``eco/eco1``, 8 threads), and signed off with
-``signoff run signoff/isv_eco1.toml``. The RTL and bench changes are the
+``signoff run signoff/isv_eco1.toml``: with ``--record`` on c0e22bf, 29
+checks passed and the gate simulation of the new bench run failed (its
+checks resumed too early after a window in a netlist with scan flops, and
+the host answered the shifted requests), which 4edaddd and 18b3c8d mended;
+from a fresh clone of the release commit 18b3c8d, SIGNOFF PASS with 31
+checks passed (runs/release_1.4.rst). The RTL and bench changes are the
 patches ``eco/eco1/rtl.patch`` and ``eco/eco1/bench.patch``, which make
 applies to a copy in ``build/eco1/src``; release 1.3's own sources are
 untouched, so ``make gds`` still rebuilds R7.

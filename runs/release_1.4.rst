@@ -63,7 +63,7 @@ ran again in the same clone with the machine's environment: @SIMS@
 ``make ECO=eco1 eco-signoff``, the ECO's part of ``make signoff``, ran next
 in the same clone with the machine's environment: the patched sources and
 their synthesis, the ECO's layout on the fresh R7 database, its GDS and
-parasitics, and then its checks and sign-off. @ECOPART@ Lines from its
+parasitics, and then its checks and sign-off. Every step ran; the target failed on one own check, the record paths' match with sign-off (below), and 26 bad inputs were caught. Lines from its
 output::
 
   changes: 21 DRC windows of 23 x 17 touched
@@ -78,7 +78,21 @@ output::
   eco shift: FAIL, 1 of 12 SRAM clock pins clocked, 2176 of 2304 words kept (one gate unwired)
   rtl: EQUIVALENT (exit 0) ... 1820 of 1820 compare points
   final: EQUIVALENT (exit 0) ... 47473 of 47473 compare points
-@ECOLINES@
+  PASS  lock         2 of 2 items passed
+  PASS  frozen       15 of 15 items passed
+  PASS  gatesim      22 of 22 items passed, 1759 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS isv_eco1: 31 passed; not applicable: antenna, levels, faults
+  FAIL: u_tracker.u_tracker_ram.u_read_clock_gate.enable_latched$_DLATCH_N_/D is not an end point in sign-off's table
+  slack match: 10 hold paths within 1.0 ps of sign-off's slack
+
+Four of the record's ten worst setup paths end at the D pins of SRAM
+clock-gate latches, which sign-off's table of end points does not list, so
+``make ECO=eco1 slack-match`` failed on them; the other six matched within
+0.05 ps, and sign-off's summary gives the worst one, at the tracker RAM's
+read gate, as +0.15975 ns, the record's +159.8 ps. The check was left as it
+is, and the miss stands in the README.
 
 ``signoff run ... --release``
 -----------------------------

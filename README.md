@@ -27,7 +27,8 @@ configurations, `signoff/isv.toml` (release 1.3) and `signoff/isv_eco1.toml`
 (the ECO). From fresh clones of the release commit 18b3c8d beside the
 locked files, release 1.3's configuration gave SIGNOFF PASS in `make
 signoff` and with `--release` (30 checks passed each), and ECO 1's gave
-@ECOVERDICT@ in `make signoff`'s ECO part; ECO 1's `--release` run is still
+SIGNOFF PASS (31 checks passed, the frozen check and the ECO's goals among
+them) in `make signoff`'s ECO part; ECO 1's `--release` run is still
 to be made ([runs/release_1.4.rst](runs/release_1.4.rst)). Release 1.3 (run R7) stays buildable from commit
 ce26023 ([runs/release_1.3.rst](runs/release_1.3.rst)), release 1.2 (R6)
 from 7e0e0fb, release 1.1 (R5) from c009147 and release 1.0 (R4) from
@@ -72,7 +73,7 @@ unless a row names another run. Runs and their records are in
 | Coverage, lines and branches | 90% each | 99.3%, 99.0% | R8 | met |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% | R8 | met |
 | Hand-off views | built and checked | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, derates; every port's model within 1.05 ps of flat timing | R8, `make ECO=eco1 views check-views` | met |
-| Record paths | the ten worst setup (SS) and hold (FF) paths within 1 ps of sign-off's slack | @SLACKMATCH@ | R8, `make ECO=eco1 slack-match` | @SLACKSTATE@ |
+| Record paths | the ten worst setup (SS) and hold (FF) paths within 1 ps of sign-off's slack | hold: 10 of 10 within 0.05 ps; setup: 6 of 10 within 0.05 ps, and the 4 paths into SRAM clock-gate latches, the worst among them, have no row in sign-off's table of end points | R8, `make ECO=eco1 slack-match` | not met: `make ECO=eco1 slack-match` fails |
 | ECO 1 | spares only: no cell added, removed, moved or resized; M6 to M9 unchanged | 0 added, 0 removed, 0 moved, 0 resized; 54 nets routed again; V5 to V8 and M6 to M9 unchanged | R8, sign-off's frozen check | met |
 | Cells | about 50,000 placed (planned) | 56,525 synthesized from the patched RTL, 90,320 routed, and the 806 spares | R8 | planned size corrected |
 | `RESEND_ENTRIES` | 8 to 32, nearest the planned size | 8 | P1, P2 | set |
@@ -98,7 +99,8 @@ sign-off's power check (run record R6 for its method).
 Release 1.4 is ECO 1 on release 1.3.
 The sign-off command gives SIGNOFF PASS on release 1.3's layout from a
 fresh clone of 18b3c8d in `make signoff` and with `--release`, and
-@ECOVERDICT@ on ECO 1's layout in `make signoff`. ECO 1's `--release` run
+SIGNOFF PASS (31 checks passed, the frozen check and the ECO's goals among
+them) on ECO 1's layout in `make signoff`. ECO 1's `--release` run
 has not been made, so the release bars are not yet shown for it. The
 project's own checks pass on both layouts, each also
 failing on its bad input: on release 1.3's the target, floorplan, scan
@@ -106,7 +108,8 @@ shift, reset, equivalence, record-table, power-breakdown and view checks; on
 the ECO's the same target, equivalence, record-table, power-breakdown and
 view checks, the ECO's change list, the `scan_en` timing into the SRAM clock
 gates, the bench run `scan_hold` with its mutant and the gate-level shift
-with its two bad netlists. Nothing stands in a pending list.
+with its two bad netlists, all but the record paths' match on the ECO's
+layout (below). Nothing stands in a pending list.
 
 Closed in 1.4: the SRAM clocks are held off while `scan_en` is high, with 19
 spares and metal alone, and the macros keep their words through a scan shift
@@ -126,6 +129,13 @@ These points are open or weak, and none of them is hidden by a waiver:
   `FLOW_HOME` for the scan shift; its ECO part and the simulation checks were
   then run by hand in the same clone. The target now runs every part even
   when one fails.
+- The record paths' match with sign-off fails on ECO 1's layout: four of
+  the ten worst setup paths, the worst among them, end at the D pins of
+  SRAM clock-gate latches, which sign-off's table of end points does not
+  list, so `make ECO=eco1 slack-match` fails. Their slack is given by
+  sign-off's own summary (setup/func/SS +159.75 ps at the tracker RAM's
+  read gate, equal to the record's +159.8 ps); the check has not been
+  changed.
 - Setup at SS is 18.9 ps below release 1.3's (+159.8 against +178.7 ps), at
   the tracker RAM's read clock gate, whose enable now passes the ECO's AND2
   (section Targets and results). It is the slack to the latch's opening
