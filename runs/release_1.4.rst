@@ -55,7 +55,14 @@ rest of the release part ran and passed, 24 bad inputs caught::
 
 The simulation checks of the release part (``make scan-shift
 scan-shift-negative scan-chains-spare-negative reset-x reset-x-negative``)
-ran again in the same clone with the machine's environment: @SIMS@
+ran again in the same clone with the machine's environment and passed,
+five bad inputs caught::
+
+  scan chains: 18654 flops on 16 chains, 51 spare flops off them
+  scan shift: all 16 chains passed
+  bad input caught: scan shift: 1 of 16 chains failed
+  bad input caught: chain 7 passes spare flop
+  reset check: every control output was known in every cycle after reset
 
 ``make signoff``, ECO 1's part
 ------------------------------
