@@ -87,8 +87,8 @@ through the spare AND2 43.3 ps later than before (46.8 ps for the AND2,
 whose input comes slowly down 17 um of wire). The slack of a latch counts
 to its opening edge: the path has the latch's open phase still to go before
 anything fails. A metal-only ECO cannot resize or move a cell to win it
-back, and no spare placement or tap point that we found came nearer (run
-record R8). The clock figures are the project's own (`make check-targets`),
+back; two other spare placements or tap points were considered and not
+tried (run record R8). The clock figures are the project's own (`make check-targets`),
 which reads both extractions of the routed wires, sign-off's (OpenROAD's,
 from the DEF) and the layout tool's, and fails where either is over. The
 power breakdown by unit, kind and cause is `make power-breakdown`, from
