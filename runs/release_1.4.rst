@@ -126,7 +126,8 @@ What was not run
 ----------------
 
 The DRC windows that the ECO changed: 19 of 21 read, all passing; 16,15 and
-17,15 unread (run record R8, section DRC). CI (``.ci/run``) was not run on a
-clean clone of the release commit by hand; its new step, the sign-off of
-ECO 1's patched sources, passed on a clean clone of 4edaddd (lock, design,
-bench, coverage and mutants).
+17,15 unread (run record R8, section DRC). CI (``.ci/run``) on a clean clone of
+1f5a76b, which adds only the signoff target's fix and records to the release
+commit, with an empty HOME: 7 passed, 0 failed, the new step (sign-off of
+ECO 1's patched sources: lock, design, bench, coverage and mutants) among
+them.
