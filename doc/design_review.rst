@@ -316,8 +316,8 @@ later, with how the specification avoids it and the run that covers it.
      - low
      - Further seeds on each released layout, each with its own output
        folder, with the union recorded: 329 of 391 windows on release 1.3's
-       layout, and 326 on ECO 1's, 19 of the 21 that the ECO changed among
-       them (16,15 and 17,15 unread so far).
+       layout, and 348 on ECO 1's, all 21 that the ECO changed among them
+       (27 seeds), with no violation.
      - ``scripts/drc_windows.py``; runs R7 and R8
    * - E1
      - Found in the review of the ECO plan. An ECO that wires 11 of the 12

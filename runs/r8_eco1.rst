@@ -10,8 +10,9 @@ eco-layout`` (the scripts in ``eco/eco1``, 8 threads), and signed off with
 checks passed and the gate simulation of the new bench run failed (its
 checks resumed too early after a window in a netlist with scan flops, and
 the host answered the shifted requests), which 4edaddd and 18b3c8d mended;
-from a fresh clone of the release commit 18b3c8d, SIGNOFF PASS with 31
-checks passed (runs/release_1.4.rst). The RTL and bench changes are the
+from fresh clones of 18b3c8d and of the release commit b9e9a7c, SIGNOFF
+PASS with 31 checks passed, in ``make signoff`` and, on b9e9a7c, with
+``--release`` (runs/release_1.4.rst). The RTL and bench changes are the
 patches ``eco/eco1/rtl.patch`` and ``eco/eco1/bench.patch``, which make
 applies to a copy in ``build/eco1/src``; release 1.3's own sources are
 untouched, so ``make gds`` still rebuilds R7.
@@ -207,20 +208,38 @@ default  5,7 8,9
 502      4,8 9,9 11,16
 503      8,9 9,9
 504      5,7 8,8 8,9 14,16
+505      4,8 5,7 5,12 8,8 8,9
+506      5,12 8,8 10,9 17,15
+507      9,8 16,15
+508      4,7 4,8 5,12
+509      4,8 4,12 5,7 8,8
+510      5,8
+511      8,9 19,14
+605      4,8 4,12 5,7 5,8 8,9 9,9 10,9 12,16 16,16
+606      8,8 8,9 10,9
+607      5,8 9,8 9,9 10,9
+608      4,8 9,9 16,15
+609      14,16
+610      5,12 10,9 12,16 19,14
+611      8,9 11,16 19,16
 =======  ================================
 
-``scripts/drc_windows.py --want build/eco1/changed_windows.txt`` over the
-default draw and these 13 seeds::
+The first 13 seeds left two changed windows unread, 16,15 and 17,15, over
+the digest RAMs, whose only changed wire is ``net15971``, the ``scan_en``
+tree net that gained the inverter of cluster e02 (14.1 um away); the deck's
+draw favours windows that hold more wires. Fourteen further seeds (505 to
+511 and 605 to 611, in two lanes of 3 cores, 1,154 to 1,774 s a seed) read
+both: 17,15 in seed 506, 16,15 in seeds 507 and 608. Each passed with no
+violation. ``scripts/drc_windows.py --want build/eco1/changed_windows.txt``
+over the default draw and all 27 seeds::
 
-    union: 326 of 391 windows (23 columns by 17 rows of 9.889 by 9.625 um)
-    wanted: 19 of 21 read; unread: 16,15 17,15
+    union: 348 of 391 windows (23 columns by 17 rows of 9.889 by 9.625 um)
+    wanted: 21 of 21 read; unread: none
 
-Two changed windows are still unread: 16,15 and 17,15, over the digest
-RAMs, whose only changed wire is ``net15971``, the ``scan_en`` tree net that
-gained the inverter of cluster e02 (14.1 um away). No draw of the 14 on R7's
-layout and the 14 on R8's has read either; the deck favours windows with
-cells. Further seeds (505 to 508) were stopped to leave memory for the
-release runs. This item of the ECO is therefore not complete.
+Every window that the ECO changed has been read by the deck, with no
+violation. The 43 windows that no draw read have not been checked against
+the deck on R8's layout; 41 of them lie more than half over an SRAM (macro
+placements of R8's DEF).
 
 Before and after
 ----------------
@@ -263,8 +282,22 @@ path still has the open phase to go before it fails. We considered taking
 the enable one buffer earlier (``hold34124``'s output, 29 um away, which
 would load the pointer RAM's read enable as well) and putting the AND2 next
 to ``rebuffer20558`` (it would then drive the 17 um itself); both leave the
-AND2 driving or reading a long wire, and neither was tried. A metal-only ECO
-cannot resize or move a cell.
+AND2 driving or reading a long wire, and neither was tried for the release.
+A metal-only ECO cannot resize or move a cell.
+
+Trial R8a, after the release and not part of it (branch ``trial-r8a``,
+commit on top of b9e9a7c, built in a scratch folder from R8's build at 4
+threads), tried a third wiring: the tracker read gate's AND2 reads the input
+net of ``rebuffer20558`` (``hold34124``'s output, which arrives 58.3 ps
+earlier) instead of its output, so the buffer drives only the macro's read
+enable and the AND2 takes the 17 um wire from the net ahead of it. Its
+record tables (``make ECO=eco1 path-tables``, layout tool's timer on the
+trial's extraction): worst setup at SS +178.7 ps, R7's ``u_host`` counter
+path, with the tracker latch no longer among the ten worst (all above
++187.2 ps), and worst hold at FF +14.2 ps; 55 nets routed again and 23 DRC
+windows changed (R8's 21 and 4,9 and 5,9). R8a has not been signed off,
+and its DRC windows, shift simulation, views and release runs have not been
+made.
 
 The FF setup slack moved from +369.3 to +366.4 ps on the same kind of path;
 every other figure is R7's or within 0.1 ps.

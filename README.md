@@ -24,12 +24,12 @@ mesh) unchanged. The RTL, macro-model and bench changes are patches in
 sources are untouched and `make gds` still rebuilds its routed database, the
 ECO's start, byte for byte. `make signoff` builds both and signs off both
 configurations, `signoff/isv.toml` (release 1.3) and `signoff/isv_eco1.toml`
-(the ECO). From fresh clones of the release commit 18b3c8d beside the
-locked files, release 1.3's configuration gave SIGNOFF PASS in `make
-signoff` and with `--release` (30 checks passed each), and ECO 1's gave
-SIGNOFF PASS (31 checks passed, the frozen check and the ECO's goals among
-them) in `make signoff`'s ECO part; ECO 1's `--release` run is still
-to be made ([runs/release_1.4.rst](runs/release_1.4.rst)). Release 1.3 (run R7) stays buildable from commit
+(the ECO). The release commit is b9e9a7c, whose design, flow and check
+files are those of 18b3c8d. From a fresh clone of it beside the locked
+files, `make signoff` gave SIGNOFF PASS on both configurations (30 and 31
+checks passed, the frozen check and the ECO's goals among the 31), and
+`signoff run ... --release` gave SIGNOFF PASS on both (30 and 31 checks
+passed) ([runs/release_1.4.rst](runs/release_1.4.rst)). Release 1.3 (run R7) stays buildable from commit
 ce26023 ([runs/release_1.3.rst](runs/release_1.3.rst)), release 1.2 (R6)
 from 7e0e0fb, release 1.1 (R5) from c009147 and release 1.0 (R4) from
 d28a3c0.
@@ -43,7 +43,7 @@ take-over rule, which the bench run `+test=entries` fails without), commit
 dea4128, the SRAM clock gates, for the power report of release 1.1, and ECO
 1 (`eco/eco1/rtl.patch`), for review row L5. The figures come from run R8,
 ECO 1's layout built by `make ECO=eco1` from R7's routed database (the
-release commit 18b3c8d rebuilds it exactly), and its sign-off with
+release commit b9e9a7c rebuilds it exactly, as 18b3c8d did), and its sign-off with
 `--record` on c0e22bf, which wrote the `isv_eco1` rows of runs/signoff.csv,
 unless a row names another run. Runs and their records are in
 [runs/runs.rst](runs/runs.rst).
@@ -97,11 +97,9 @@ sign-off's power check (run record R6 for its method).
 ## What is closed and what is open
 
 Release 1.4 is ECO 1 on release 1.3.
-The sign-off command gives SIGNOFF PASS on release 1.3's layout from a
-fresh clone of 18b3c8d in `make signoff` and with `--release`, and
-SIGNOFF PASS (31 checks passed, the frozen check and the ECO's goals among
-them) on ECO 1's layout in `make signoff`. ECO 1's `--release` run
-has not been made, so the release bars are not yet shown for it. The
+The sign-off command gives SIGNOFF PASS on release 1.3's layout and on
+ECO 1's, from a fresh clone of the release commit b9e9a7c, both in `make
+signoff` and with `--release` (runs/release_1.4.rst). The
 project's own checks pass on both layouts, each also
 failing on its bad input: on release 1.3's the target, floorplan, scan
 shift, reset, equivalence, record-table, power-breakdown and view checks; on
@@ -113,8 +111,9 @@ layout (below). Nothing stands in a pending list.
 
 Closed in 1.4: the SRAM clocks are held off while `scan_en` is high, with 19
 spares and metal alone, and the macros keep their words through a scan shift
-(review rows L5, E1 to E3); the sign-off DRC deck has read 19 of the 21
-windows that the ECO changed, with no violation. Closed in 1.3: the layout carries spare cells
+(review rows L5, E1 to E3); the sign-off DRC deck has read all 21 windows
+that the ECO changed, over the default draw and 27 seeds, with no
+violation. Closed in 1.3: the layout carries spare cells
 for metal-only ECOs (806 in 41 clusters, every standard-cell site within
 23.74 um of a cluster). Closed in 1.2: the SRAMs are clocked only in the
 cycles that access them (19.4 mW); the power is broken down by unit, kind and
@@ -122,13 +121,6 @@ cause; every pin stays where release 1.1 put it.
 
 These points are open or weak, and none of them is hidden by a waiver:
 
-- ECO 1's `signoff run signoff/isv_eco1.toml --release` has not been run
-  to its end (runs/release_1.4.rst), so release 1.4's release bars are
-  shown for release 1.3's configuration only. `make signoff` stopped after
-  release 1.3's part in the release run, since the environment lacked
-  `FLOW_HOME` for the scan shift; its ECO part and the simulation checks were
-  then run by hand in the same clone. The target now runs every part even
-  when one fails.
 - The record paths' match with sign-off fails on ECO 1's layout: four of
   the ten worst setup paths, the worst among them, end at the D pins of
   SRAM clock-gate latches, which sign-off's table of end points does not
@@ -138,13 +130,16 @@ These points are open or weak, and none of them is hidden by a waiver:
   changed.
 - Setup at SS is 18.9 ps below release 1.3's (+159.8 against +178.7 ps), at
   the tracker RAM's read clock gate, whose enable now passes the ECO's AND2
-  (section Targets and results). It is the slack to the latch's opening
-  edge, and a metal-only change cannot win it back.
+  (section Targets and results), so the ECO's target of giving nothing
+  back is not met for setup. It is the slack to the latch's opening edge;
+  a metal-only change cannot resize or move a cell. Trial R8a (branch
+  `trial-r8a`, not signed off, run record R8) reads the enable ahead of
+  its last buffer and gives +178.7 ps in the record tables, R7's figure.
 - The DRC deck samples 79 of the die's 391 windows a run. On release 1.3's
-  layout 329 windows were read; on the ECO's, 326, among them 19 of the 21 that the ECO changed; 16,15
-  and 17,15, over the digest RAMs, are unread (run record R8,
-  section DRC). The windows that no seed read, most of them over an SRAM,
-  have not been checked against the deck on these layouts.
+  layout 329 windows were read; on the ECO's, 348 over the default draw and
+  27 seeds, every one that the ECO changed among them (run record R8,
+  section DRC). The 43 windows that no seed read on the ECO's layout, 41 of
+  them more than half over an SRAM, have not been checked against the deck.
 - The ECO's tests shift with `scan_en` changing while `clk` is low only, and
   the gate-level shift runs without delays, so a glitch through the spare
   AND2 and the latch is not simulated; the timing check covers it.
