@@ -223,7 +223,9 @@ and 27 seeds, each passing with no violation (run record R8, section DRC).
 CI (``.ci/run``) on a clean clone of 1f5a76b, which adds only the signoff
 target's fix and records to 18b3c8d, with an empty HOME: 7 passed, 0
 failed, the new step (sign-off of ECO 1's patched sources: lock, design,
-bench, coverage and mutants) among them.
+bench, coverage and mutants) among them. CI on a clean clone of 86f7857,
+the commit that records the third clone's runs, with an empty HOME: 7
+passed, 0 failed.
 
 Open
 ----
