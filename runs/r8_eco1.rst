@@ -295,9 +295,13 @@ record tables (``make ECO=eco1 path-tables``, layout tool's timer on the
 trial's extraction): worst setup at SS +178.7 ps, R7's ``u_host`` counter
 path, with the tracker latch no longer among the ten worst (all above
 +187.2 ps), and worst hold at FF +14.2 ps; 55 nets routed again and 23 DRC
-windows changed (R8's 21 and 4,9 and 5,9). R8a has not been signed off,
-and its DRC windows, shift simulation, views and release runs have not been
-made.
+windows changed (R8's 21 and 4,9 and 5,9). Sign-off of the trial in the
+same scratch build (``signoff run signoff/isv_eco1.toml -j 8``, with
+R8's committed views): SIGNOFF PASS, 31 checks passed, frozen 15 of 15 and
+goals 8 of 8, worst setup at SS +178.68 ps and worst hold at FF +14.24 ps
+(its timing tables). Not made for R8a: a fresh clone, ``--release``, the
+project's own ECO checks (shift simulation, ``scan_en`` paths), the DRC
+seeds for its changed windows and views rebuilt from it.
 
 The FF setup slack moved from +369.3 to +366.4 ps on the same kind of path;
 every other figure is R7's or within 0.1 ps.

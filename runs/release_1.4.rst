@@ -234,6 +234,7 @@ Setup at SS on the ECO's layout is +159.8 ps, 18.9 ps below release 1.3's
 +178.7 ps, at the tracker RAM's read clock gate, so the ECO's aim of giving
 nothing back is not met for setup. Trial R8a (run record R8, section
 Before and after) reads that gate's enable ahead of its last buffer and
-gives +178.7 ps in the record tables; it has not been signed off. The record
+gives +178.7 ps in the record tables and SIGNOFF PASS (31 checks, setup
++178.68 ps) in a scratch build; it is not part of this release. The record
 paths' match with sign-off fails on four latch end points that sign-off's
 table lacks (above).

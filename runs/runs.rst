@@ -19,12 +19,11 @@ R5   0007eb4  GDS, full sign-off  +79.5     0         +13.2      0         0    
 R6   f9c5a30  GDS, full sign-off  +122.6    0         +14.1      0         0    23,383      SRAM clock gates; 66.3 mW at TT
 R7   f4fee5b  GDS, full sign-off  +178.7    0         +14.2      0         0    23,453      806 spare cells; south branch's balance
 R8   18b3c8d  ECO 1, sign-off     +159.8    0         +14.2      0         0    23,453      SRAM clocks off in shift; 19 spares
-R8a  b80793a  ECO 1, path tables  +178.7              +14.2                     23,453      enable ahead of buffer; not signed off
+R8a  b80793a  ECO 1, sign-off     +178.7    0         +14.2      0         0    23,453      enable ahead of buffer; not released
 ===  =======  ==================  ========  ========  =========  ========  ===  ==========  ======================================
 
-From R1 on, slack is sign-off's (R8a's: the record tables of the layout
-tool's timer, on its own extraction), with extracted parasitics and
-propagated clocks; hold is at the fast corner (FF, capture-clock cells 1.08 late), and
+From R1 on, slack is sign-off's, with extracted parasitics and propagated
+clocks; hold is at the fast corner (FF, capture-clock cells 1.08 late), and
 area is that of the cells, taps and macros (64.1% of the 35,544 um2 core in
 R1).
 

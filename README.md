@@ -133,8 +133,10 @@ These points are open or weak, and none of them is hidden by a waiver:
   (section Targets and results), so the ECO's target of giving nothing
   back is not met for setup. It is the slack to the latch's opening edge;
   a metal-only change cannot resize or move a cell. Trial R8a (branch
-  `trial-r8a`, not signed off, run record R8) reads the enable ahead of
-  its last buffer and gives +178.7 ps in the record tables, R7's figure.
+  `trial-r8a`, run record R8) reads the enable ahead of its last buffer:
+  SIGNOFF PASS in a scratch build with setup +178.68 ps, R7's figure, but
+  not yet released (no fresh clone, `--release`, own ECO checks or DRC
+  seeds for it).
 - The DRC deck samples 79 of the die's 391 windows a run. On release 1.3's
   layout 329 windows were read; on the ECO's, 348 over the default draw and
   27 seeds, every one that the ECO changed among them (run record R8,
