@@ -434,10 +434,10 @@ These points are open, and each one bears on the chip:
 * The SRAM macros have typical timing views only. They are derated by 10%,
   so the margins on macro paths are estimates.
 * Hold at the fast corner has 14.2 ps of slack and setup at the slow corner
-  159.8 ps on release 1.4 (run R8; 178.7 ps on release 1.3, run R7). The clock slew at ``clk`` and the derates of the chip
-  should stay within what the block was timed with, and hold across the edge
-  of the block should be checked in flat timing with the netlist and the
-  SPEF.
+  159.8 ps on release 1.4 (run R8; 178.7 ps on release 1.3, run R7). The
+  clock slew at ``clk`` and the derates of the chip should stay within what
+  the block was timed with, and hold across the edge of the block should be
+  checked in flat timing with the netlist and the SPEF.
 * The sign-off's DRC deck samples 79 of the die's 391 windows a run. On
   release 1.3's layout the default draw and 13 further seeds read 329
   windows, with no violation (run record R7); the other 62, 53 of them more

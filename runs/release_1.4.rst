@@ -105,6 +105,7 @@ SIGNOFF PASS::
 
 Each configuration thus has SIGNOFF PASS both in ``make signoff`` and with
 ``--release`` from one fresh clone of the release commit.
+
 What chip integration receives
 ------------------------------
 
@@ -212,8 +213,8 @@ PASS::
 first start in that clone stopped at once with SIGNOFF ERROR (the output
 folder held files of an earlier, stopped build there), and a run with its
 own ``--out`` would have ended after the six hours that a session gives to
-landing. The ECO's release verdict is therefore open; the ECO's full
-sign-off above is the evidence on this layout.
+landing. The ECO's release verdict was therefore open in these clones; it
+was made later in the third clone (above).
 
 Other runs
 ----------
