@@ -50,17 +50,22 @@ scan_in             in     16                scan chain inputs
 scan_out            out    16                scan chain outputs (tied low in the RTL)
 ==================  =====  =====  =========  ================================================
 
+Bytes of ``out_data`` past ``out_len`` are those that the ingress beat carried
+there.
+
 Handshakes
 ~~~~~~~~~~
 
 An ingress beat transfers on a rising ``clk`` edge where ``in_valid`` and
-``in_ready`` are both high. An egress beat transfers where ``out_valid`` and
-``out_ready`` are both high; ``out_valid`` and the fields hold until then. A
-resend request is presented while ``rr_req`` is high; it completes on the edge
-where ``rr_ack`` is high and ``rr_ack_tag`` equals ``rr_tag``, and ``rr_req`` is
-low in the next cycle. An acknowledge in any other cycle, or with another tag,
-changes nothing but the ack-error counter. The fields ``rr_tag``,
-``rr_session``, ``rr_seq`` and ``rr_last`` hold while ``rr_req`` is high.
+``in_ready`` are both high. ``in_valid`` and the ingress fields may change or
+fall while ``in_ready`` is low, and only a transfer edge takes a beat. An
+egress beat transfers where ``out_valid`` and ``out_ready`` are both high;
+``out_valid`` and the fields hold until then. A resend request is presented
+while ``rr_req`` is high; it completes on the edge where ``rr_ack`` is high and
+``rr_ack_tag`` equals ``rr_tag``, and ``rr_req`` is low in the next cycle. An
+acknowledge in any other cycle, or with another tag, changes nothing but the
+ack-error counter. The fields ``rr_tag``, ``rr_session``, ``rr_seq`` and
+``rr_last`` hold while ``rr_req`` is high.
 
 A tag can be presented again as soon as its request is acknowledged, also
 before the numbers of the earlier request have been resent. This happens when
@@ -93,7 +98,8 @@ Offset   Name          Access  Core  Fields
 0x000    ID            R             0x4953_5601
 0x004    STATUS        R             [0] core_ready: the core is out of reset;
                                      [1] busy: a command is in progress;
-                                     [2] cmd_error: the last command was cut by a core reset;
+                                     [2] cmd_error: the last command was cut by a core reset,
+                                     cleared by the next CMD write that starts a command;
                                      [3] event_pending: the event FIFO is not empty
 0x008    IRQ_ENABLE    RW            [0] drives ``apb_irq`` with STATUS.event_pending
 0x010    CMD           W       core  [2:0] opcode (below); a write starts the command
@@ -104,6 +110,10 @@ Offset   Name          Access  Core  Fields
 0x040-   COUNTER0-15   R       core  counter snapshot, one word each (0x040 + 4 x index)
 0x07C
 =======  ============  ======  ====  ======================================================
+
+``apb_paddr[1:0]`` are ignored. Apart from ID, bits outside the named fields
+read 0 and ignore writes. Writes to the read-only registers are ignored and
+CMD reads 0, without an error of their own.
 
 Commands
 ~~~~~~~~
@@ -121,7 +131,10 @@ Code    Name        Effect
                     0 to 8, [24] enabled, [25] waiting, [26] redo. The state is taken
                     after every transaction ahead of the command in the pipeline. For
                     a disabled session the window fields (bits 7:0, 16:8, 25 and 26)
-                    read 0, since a core reset does not clear them and a set-up does
+                    read 0, since a core reset does not clear them and a set-up does.
+                    RESULT0 still reads the expected number in the tracker RAM, which
+                    neither reset clears. Before the first set-up since power-on it is
+                    undefined
 3       SNAPSHOT    COUNTER0 to COUNTER15 take the counters' values of one core cycle,
                     and RESULT0 and RESULT1 read 0 afterwards
 4       POP_EVENT   RESULT0 = sequence number of the oldest event, RESULT1 = [31] valid,
@@ -171,10 +184,9 @@ Events
 
 The core keeps a 16-entry event FIFO. An event is written for a beyond drop
 (code 1), a digest mismatch (code 2), a stale message (code 3) and a far drop
-(code 4), in pipeline order. When a mismatch and another event are written in
-the same cycle, the other event goes first. An event that finds the FIFO full
-is lost and counted, even when a POP_EVENT frees an entry in the same cycle.
-With one entry free and two events arriving, the mismatch is the one lost.
+(code 4). Each transaction writes at most one event, in D5, so the FIFO takes
+at most one a cycle, in pipeline order. An event that finds the FIFO full is
+lost and counted, even when a POP_EVENT frees an entry in the same cycle.
 
 Resets
 ------
@@ -189,8 +201,9 @@ synchronized reset is released, which is on the third ``clk`` edge after
 ``rst_n`` rises, or the fourth when ``rst_n`` rises close to an edge.
 
 A command in progress when the core enters reset ends with STATUS.cmd_error
-set and no result. This holds also when the reset and the command's
-acknowledge reach the APB side together.
+set and no result. A command counts as cut when the core reset reaches the APB
+side no later than its acknowledge. One acknowledged earlier ends without
+cmd_error, and its result reads 0 like every result after a core reset.
 
 While ``presetn`` is low the core keeps running. A command that the core has
 already started completes in the core but is not acknowledged, so its result is

@@ -313,9 +313,10 @@ Decisions
 
 These are the points where the specification left a choice or where the
 models needed one. The first two are now rules of the specification
-(sections Resend requester and Bypasses). The block differs from the third:
-it frees a run's slots two cycles after the accept (section Message rules), which
-costs at most a no-slot drop and a repeated request.
+(sections Resend requester and Bypasses). The block differs from the third.
+It frees each of a run's slots at its own release step, and the slot can be
+allocated two cycles after that step (section Message rules), which costs at
+most a no-slot drop and a repeated request.
 
 * A request with no free entry takes over the lowest open entry of its own
   session, and a waiting session that owns an open entry gets a deferred

@@ -188,10 +188,12 @@ d < -16 with ``in_posdup``, or d < 0 without it         dropped, counted and rep
 ======================================================  ==============================================
 
 A message finds no free hold slot when the allocator's queue of two ready
-slots is empty in its first cycle in T. A slot freed by a release or set-up
-step can be allocated two cycles after that step. The message directly behind
-an accept with a held run is classified before the run frees anything, so with
-a full buffer it can be a no-slot drop.
+slots is empty in its first cycle in T. The queue takes one free slot a cycle
+from the bitmap, so it is empty only while every free slot was freed less than
+two cycles before. A slot freed by a release or set-up step can be allocated
+two cycles after that step. The message directly behind an accept with a held
+run is classified before the run frees anything, so with a full buffer it can
+be a no-slot drop.
 
 A far drop means that more than 32767 messages of one session were lost. The
 block does not track such a gap: the event tells the host, which recovers the
@@ -333,8 +335,9 @@ no request is presented, or with another tag, is ignored and counted.
 An entry frees when it is open and its session's expected number has passed
 its last number. An entry freed by a window advance becomes free two cycles
 after the advancing transaction leaves T. The transaction right behind the
-advance therefore still finds it busy, and if it has a request due and no
-other entry is free, the request waits and is made by a deferred request.
+advance therefore still finds it busy, and the one after it finds it free. If
+the first has a request due and no other entry is free, the request waits and
+is made by a deferred request.
 
 Commands, counters and events
 -----------------------------
@@ -352,13 +355,12 @@ handshake and then frees.
 A STATUS is one transaction. It reads the session's state in stage T, after
 every transaction ahead of it has settled, and is done when it reaches D5.
 
-Counters and events are produced in D5 in pipeline order. The event FIFO has
-two inputs. Beyond (code 1), stale (3) and far (4) events use the first and
-digest mismatches (2) the second, and when both carry an event in one cycle
-the first goes ahead. An event that finds the FIFO full is lost, even when a
-POP_EVENT frees an entry in the same cycle. With one entry free and two events
-arriving, the first input's event takes it. The FIFO counts its own losses, up
-to two a cycle, in the event_overflow counter.
+Counters and events are produced in D5. The event FIFO has two inputs. Beyond
+(code 1), stale (3) and far (4) events use the first and digest mismatches (2)
+the second. Each transaction writes at most one event, in D5, so the FIFO
+takes at most one a cycle, in pipeline order. An event that finds the FIFO
+full is lost, even when a POP_EVENT frees an entry in the same cycle. The FIFO
+counts its own losses in the event_overflow counter.
 
 Memories and state
 ------------------
@@ -439,7 +441,8 @@ holds E - 16 to E - 2. When E passes and its pair is written over that word,
 E - 16 leaves the window in the same step.
 
 A set-up clears the session's stash and its eight ring words, so a check
-behind the first number never matches an old digest.
+behind the first number never matches an old digest. A cleared word holds 0,
+and a possible duplicate whose CRC-32C is 0 matches it.
 
 Window in flops
 ~~~~~~~~~~~~~~~

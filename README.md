@@ -179,11 +179,12 @@ These points are open or weak, and none of them is hidden by a waiver:
   netlist, those registers included.
 - The stash record's oldest entry can never be needed (review row W1), so
   mutant 97 survives, and mutant 5 changes nothing at the ports.
-- The RTL frees a run's hold slots two cycles after the accept, where the
-  pipeline model frees them in stage T. The specification states the RTL's
-  behaviour, and the bench run `+test=overload` shows the no-slot drop right
-  behind such an accept and its repeated request. The models document's own
-  trace of it is not built as a bench test.
+- The RTL frees a run's hold slots one at each release step, and each slot
+  can be allocated two cycles after its own step, where the pipeline model
+  frees them all in stage T. The specification states the RTL's behaviour,
+  and the bench run `+test=overload` shows the no-slot drop right behind such
+  an accept and its repeated request. The models document's own trace of it
+  is not built as a bench test.
 - The Murphi models were written alongside the RTL, not before it.
 - The gap-tracking window is kept in flops, not in the tracker RAM as the
   requirements place it. Its 52 bits a session do not fit beside the expected
