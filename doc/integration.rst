@@ -18,7 +18,7 @@ Set ``VIEWS_DIR`` on the command line to write them to another folder.
 =========================  ==================================================  =====================
 File in ``build/views``    Contents                                            Committed
 =========================  ==================================================  =====================
-``isv.gds``                the layout as signed off                            no
+``isv.gds``                the routed layout                                   no
 ``isv.lef``                abstract with pins, supply straps and obstructions  ``views/isv.lef``
 ``isv_SS.lib``             timing model at SS, functional mode                 ``views/isv_SS.lib``
 ``isv_TT.lib``             timing model at TT, functional mode                 ``views/isv_TT.lib``
@@ -416,15 +416,17 @@ open, so they have no function in the chip and draw 0.1 uW of leakage at TT.
 Release 1.3 (run R7) is the base of the ECOs that follow it. A metal-only
 ECO uses spare cells alone and keeps 1.3's cells in their places, its pins
 and outline, and its metal from M6 to M9 (the clock trunk and the supply
-mesh). Release 1.4 is ECO 1 on 1.3 (run R8). It takes 19 spares (12 AND2
-and 7 inverters) and routes 54 nets again on M2 to M5, with no cell added,
-removed, moved or resized and V5 to M9 unchanged. The chip receives the
-same LEF and pins with a new GDS, netlist, SPEF and timing views (the LEF
-is byte for byte 1.3's, and the models differ by at most 0.01 ps and 0.3 uW
-of leakage). The spares that the ECO used are wired and no longer tied;
-the other 787 stay as they were. Release 1.3 stays buildable from its
-commit ce26023, whose routed database the ECO starts from, and release 1.2
-from 7e0e0fb.
+mesh). Release 1.4 is ECO 1 on 1.3 (run R8). It takes 19 spares (12 AND2 and
+7 inverters) and routes 54 nets again on M2 to M5, with no cell added,
+removed, moved or resized and V5 to M9 unchanged. The chip receives the same
+LEF and pins with a new GDS, netlist, SPEF and timing views (the LEF is byte
+for byte 1.3's, and the models differ by at most 0.01 ps and 0.3 uW of
+leakage). The spares that the ECO used are wired and no longer tied; the
+other 787 stay as they were. Release 1.4 is not signed off while one of the
+block's own checks, the record paths' match with sign-off's slack, fails on
+its layout and stands in the block's pending list (the README gives the
+cause). Release 1.3 stays buildable from its commit ce26023, whose routed
+database the ECO starts from, and release 1.2 from 7e0e0fb.
 
 Weak points
 -----------

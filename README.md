@@ -25,12 +25,15 @@ sources are untouched and `make gds` still rebuilds its routed database, the
 ECO's start, byte for byte. `make signoff` builds both and signs off both
 configurations, `signoff/isv.toml` (release 1.3) and `signoff/isv_eco1.toml`
 (the ECO). The release commit is b9e9a7c, whose design, flow and check
-files are those of 18b3c8d. From a fresh clone of it beside the locked
-files, `make signoff` gave SIGNOFF PASS on both configurations (30 and 31
-checks passed, the frozen check and the ECO's goals among the 31), and
-`signoff run ... --release` gave SIGNOFF PASS on both (30 and 31 checks
-passed) ([runs/release_1.4.rst](runs/release_1.4.rst)). Release 1.3 (run R7) stays buildable from commit
-ce26023 ([runs/release_1.3.rst](runs/release_1.3.rst)), release 1.2 (R6)
+files are those of 18b3c8d. Release 1.4 is not signed off: one of the
+project's own checks, the record paths' match with sign-off on ECO 1's
+layout, fails, so `make signoff` ends with an error, and the miss stands in
+`signoff/pending` (section What is closed and what is open). From a fresh
+clone of b9e9a7c beside the locked files, the sign-off command gave SIGNOFF
+PASS on both configurations, in `make signoff` (30 and 31 checks passed,
+the frozen check and the ECO's goals among the 31) and with `--release` (30
+and 31 checks passed) ([runs/release_1.4.rst](runs/release_1.4.rst)).
+Release 1.3 (run R7) stays buildable from commit ce26023 ([runs/release_1.3.rst](runs/release_1.3.rst)), release 1.2 (R6)
 from 7e0e0fb, release 1.1 (R5) from c009147 and release 1.0 (R4) from
 d28a3c0.
 
@@ -73,7 +76,7 @@ unless a row names another run. Runs and their records are in
 | Coverage, lines and branches | 90% each | 99.3%, 99.0% | R8 | met |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% | R8 | met |
 | Hand-off views | built and checked | LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, derates; every port's model within 1.05 ps of flat timing | R8, `make ECO=eco1 views check-views` | met |
-| Record paths | the ten worst setup (SS) and hold (FF) paths within 1 ps of sign-off's slack | hold: 10 of 10 within 0.05 ps; setup: 6 of 10 within 0.05 ps, and the 4 paths into SRAM clock-gate latches, the worst among them, have no row in sign-off's table of end points | R8, `make ECO=eco1 slack-match` | not met: `make ECO=eco1 slack-match` fails |
+| Record paths | the ten worst setup (SS) and hold (FF) paths within 1 ps of sign-off's slack | hold: 10 of 10 within 0.05 ps; setup: 6 of 10 within 0.05 ps, and the 4 paths into SRAM clock-gate latches, the worst among them, have no row in sign-off's table of end points | R8, `make ECO=eco1 slack-match` | not met, in `signoff/pending` |
 | ECO 1 | spares only: no cell added, removed, moved or resized; M6 to M9 unchanged | 0 added, 0 removed, 0 moved, 0 resized; 54 nets routed again; V5 to V8 and M6 to M9 unchanged | R8, sign-off's frozen check | met |
 | Cells | about 50,000 placed (planned) | 56,525 synthesized from the patched RTL, 90,320 routed, and the 806 spares | R8 | planned size corrected |
 | `RESEND_ENTRIES` | 8 to 32, nearest the planned size | 8 | P1, P2 | set |
@@ -96,18 +99,25 @@ sign-off's power check (run record R6 for its method).
 
 ## What is closed and what is open
 
-Release 1.4 is ECO 1 on release 1.3.
+Release 1.4 is ECO 1 on release 1.3, and it is not signed off while
+`signoff/pending` holds its one row, `isv_eco1-slack-match`. On ECO 1's
+layout `make ECO=eco1 slack-match` fails, so `make signoff` ends with an
+error. Four of the ten worst setup paths at SS, the worst among them
+(+159.8 ps, at the tracker RAM's read clock gate), end at the D pins of
+SRAM clock-gate latches, and sign-off's table of end points has no row for
+them. The other six setup paths and all ten hold paths lie within 0.05 ps
+of sign-off's slack. The check has not been changed.
+
 The sign-off command gives SIGNOFF PASS on release 1.3's layout and on
 ECO 1's, from a fresh clone of the release commit b9e9a7c, both in `make
-signoff` and with `--release` (runs/release_1.4.rst). The
-project's own checks pass on both layouts, each also
-failing on its bad input: on release 1.3's the target, floorplan, scan
-shift, reset, equivalence, record-table, power-breakdown and view checks; on
+signoff` and with `--release` (runs/release_1.4.rst). Every other own check
+of `make signoff` passes on both layouts, each also failing on its bad
+input: on release 1.3's the target, floorplan, scan shift, reset,
+equivalence, record-table, record-path, power-breakdown and view checks; on
 the ECO's the same target, equivalence, record-table, power-breakdown and
-view checks, the ECO's change list, the `scan_en` timing into the SRAM clock
-gates, the bench run `scan_hold` with its mutant and the gate-level shift
-with its two bad netlists, all but the record paths' match on the ECO's
-layout (below). Nothing stands in a pending list.
+view checks, the ECO's change list, the `scan_en` timing into the SRAM
+clock gates, the bench run `scan_hold` with its mutant and the gate-level
+shift with its two bad netlists.
 
 Closed in 1.4: the SRAM clocks are held off while `scan_en` is high, with 19
 spares and metal alone, and the macros keep their words through a scan shift
@@ -121,13 +131,7 @@ cause; every pin stays where release 1.1 put it.
 
 These points are open or weak, and none of them is hidden by a waiver:
 
-- The record paths' match with sign-off fails on ECO 1's layout: four of
-  the ten worst setup paths, the worst among them, end at the D pins of
-  SRAM clock-gate latches, which sign-off's table of end points does not
-  list, so `make ECO=eco1 slack-match` fails. Their slack is given by
-  sign-off's own summary (setup/func/SS +159.75 ps at the tracker RAM's
-  read gate, equal to the record's +159.8 ps); the check has not been
-  changed.
+- The record paths' match on ECO 1's layout, the pending row above.
 - Setup at SS is 18.9 ps below release 1.3's (+159.8 against +178.7 ps), at
   the tracker RAM's read clock gate, whose enable now passes the ECO's AND2
   (section Targets and results), so the ECO's target of giving nothing
