@@ -25,7 +25,10 @@ Configuration                         ``make signoff``               ``signoff r
 ``signoff/isv_eco1.toml`` (ECO 1)     SIGNOFF PASS, 31 checks        SIGNOFF PASS, 31 checks
 ====================================  =============================  ===============================
 
-All four come from the third clone, of b9e9a7c.
+All four come from the third clone, of b9e9a7c, and the fourth clone, of
+589413a, gave the same four. ``make signoff`` itself ends with an error in
+both, at the record paths' match on the ECO's layout, so release 1.4 is not
+signed off (section Pending row, and a fourth clone).
 
 The third clone's runs are in the next two sections; the first two clones'
 runs of 18b3c8d follow them, as they were made.
@@ -216,6 +219,38 @@ own ``--out`` would have ended after the six hours that a session gives to
 landing. The ECO's release verdict was therefore open in these clones; it
 was made later in the third clone (above).
 
+Pending row, and a fourth clone (589413a)
+-----------------------------------------
+
+The record paths' match on the ECO's layout is the one own check of ``make
+signoff`` that fails, and from commit 589413a it stands in
+``signoff/pending`` as the project's row ``isv_eco1-slack-match``. Release
+1.4 is not signed off while the row stands. The design, flow, ECO and check
+files of 589413a are those of 18b3c8d.
+
+A fourth fresh clone, of 589413a, ran ``THREADS=8 make signoff`` in 69
+minutes and then both configurations with ``--release``, each with its own
+``--out``, one after the other. The sign-off command reads only its own
+keys (NAME:CHECK) in the pending list, so the project's row leaves its
+verdicts as they were::
+
+  SIGNOFF PASS isv: 30 passed; not applicable: frozen, antenna, levels, faults
+  slack match: 10 setup paths within 1.0 ps of sign-off's slack
+  slack match: 10 hold paths within 1.0 ps of sign-off's slack
+  SIGNOFF PASS isv_eco1: 31 passed; not applicable: antenna, levels, faults
+  FAIL: u_tracker.u_tracker_ram.u_read_clock_gate.enable_latched$_DLATCH_N_/D is not an end point in sign-off's table
+  FAIL: u_hold.g_hold_ram[2].u_ram.u_clock_gate.enable_latched$_DLATCH_N_/D is not an end point in sign-off's table
+  FAIL: u_digest.g_ring[0].u_ram.u_clock_gate.enable_latched$_DLATCH_N_/D is not an end point in sign-off's table
+  FAIL: u_hold.g_hold_ram[3].u_ram.u_clock_gate.enable_latched$_DLATCH_N_/D is not an end point in sign-off's table
+  slack match: 10 hold paths within 1.0 ps of sign-off's slack
+  make: *** [Makefile:351: signoff] Error 1
+
+Every other own check passed, and every bad input was caught (29 in release
+1.3's part, 27 in the ECO's), as in the third clone. ``signoff run
+signoff/isv_eco1.toml --release`` ended with SIGNOFF PASS, 31 passed (1,392
+s), and ``signoff run signoff/isv.toml --release`` with SIGNOFF PASS, 30
+passed (1,364 s).
+
 Other runs
 ----------
 
@@ -238,4 +273,4 @@ Before and after) reads that gate's enable ahead of its last buffer and
 gives +178.7 ps in the record tables and SIGNOFF PASS (31 checks, setup
 +178.68 ps) in a scratch build; it is not part of this release. The record
 paths' match with sign-off fails on four latch end points that sign-off's
-table lacks (above).
+table lacks, and stands in ``signoff/pending`` (above).

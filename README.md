@@ -28,11 +28,13 @@ configurations, `signoff/isv.toml` (release 1.3) and `signoff/isv_eco1.toml`
 files are those of 18b3c8d. Release 1.4 is not signed off: one of the
 project's own checks, the record paths' match with sign-off on ECO 1's
 layout, fails, so `make signoff` ends with an error, and the miss stands in
-`signoff/pending` (section What is closed and what is open). From a fresh
-clone of b9e9a7c beside the locked files, the sign-off command gave SIGNOFF
-PASS on both configurations, in `make signoff` (30 and 31 checks passed,
-the frozen check and the ECO's goals among the 31) and with `--release` (30
-and 31 checks passed) ([runs/release_1.4.rst](runs/release_1.4.rst)).
+`signoff/pending` (section What is closed and what is open). From fresh
+clones of b9e9a7c and of 589413a, which adds the pending row, beside the
+locked files, the sign-off command gave SIGNOFF PASS on both configurations,
+in `make signoff` (30 and 31 checks passed, the frozen check and the ECO's
+goals among the 31) and with `--release` (30 and 31 checks passed)
+([runs/release_1.4.rst](runs/release_1.4.rst)). It reads only its own keys
+in the pending list, so the project's row leaves its verdicts unchanged.
 Release 1.3 (run R7) stays buildable from commit ce26023 ([runs/release_1.3.rst](runs/release_1.3.rst)), release 1.2 (R6)
 from 7e0e0fb, release 1.1 (R5) from c009147 and release 1.0 (R4) from
 d28a3c0.
@@ -108,16 +110,16 @@ SRAM clock-gate latches, and sign-off's table of end points has no row for
 them. The other six setup paths and all ten hold paths lie within 0.05 ps
 of sign-off's slack. The check has not been changed.
 
-The sign-off command gives SIGNOFF PASS on release 1.3's layout and on
-ECO 1's, from a fresh clone of the release commit b9e9a7c, both in `make
-signoff` and with `--release` (runs/release_1.4.rst). Every other own check
-of `make signoff` passes on both layouts, each also failing on its bad
+The sign-off command gives SIGNOFF PASS on release 1.3's layout and on ECO
+1's, from fresh clones of the release commit b9e9a7c and of 589413a, both in
+`make signoff` and with `--release` (runs/release_1.4.rst). Every other own
+check of `make signoff` passes on both layouts, each also failing on its bad
 input: on release 1.3's the target, floorplan, scan shift, reset,
 equivalence, record-table, record-path, power-breakdown and view checks; on
 the ECO's the same target, equivalence, record-table, power-breakdown and
-view checks, the ECO's change list, the `scan_en` timing into the SRAM
-clock gates, the bench run `scan_hold` with its mutant and the gate-level
-shift with its two bad netlists.
+view checks, the ECO's change list, the `scan_en` timing into the SRAM clock
+gates, the bench run `scan_hold` with its mutant and the gate-level shift
+with its two bad netlists.
 
 Closed in 1.4: the SRAM clocks are held off while `scan_en` is high, with 19
 spares and metal alone, and the macros keep their words through a scan shift
