@@ -335,9 +335,9 @@ no request is presented, or with another tag, is ignored and counted.
 An entry frees when it is open and its session's expected number has passed
 its last number. An entry freed by a window advance becomes free two cycles
 after the advancing transaction leaves T. The transaction right behind the
-advance therefore still finds it busy, and the one after it finds it free. If
-the first has a request due and no other entry is free, the request waits and
-is made by a deferred request.
+advance therefore still finds it busy, and the one after it finds it free.
+If the transaction right behind has a request due and no other entry is free,
+the request waits and is made by a deferred request.
 
 Commands, counters and events
 -----------------------------

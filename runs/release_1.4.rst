@@ -261,7 +261,8 @@ target's fix and records to 18b3c8d, with an empty HOME: 7 passed, 0
 failed, the new step (sign-off of ECO 1's patched sources: lock, design,
 bench, coverage and mutants) among them. CI on a clean clone of 86f7857,
 the commit that records the third clone's runs, with an empty HOME: 7
-passed, 0 failed.
+passed, 0 failed. CI on a clean clone of e1b3c3c, which records the fourth
+clone's runs, with an empty HOME: 7 passed, 0 failed.
 
 Open
 ----
