@@ -357,10 +357,10 @@ every transaction ahead of it has settled, and is done when it reaches D5.
 
 Counters and events are produced in D5. The event FIFO has two inputs. Beyond
 (code 1), stale (3) and far (4) events use the first and digest mismatches (2)
-the second. Each transaction writes at most one event, in D5, so the FIFO
-takes at most one a cycle, in pipeline order. An event that finds the FIFO
-full is lost, even when a POP_EVENT frees an entry in the same cycle. The FIFO
-counts its own losses in the event_overflow counter.
+the second. Each transaction writes at most one event, so the FIFO takes at
+most one a cycle, in pipeline order. An event that finds the FIFO full is
+lost, even when a POP_EVENT frees an entry in the same cycle. The FIFO counts
+its own losses in the event_overflow counter.
 
 Memories and state
 ------------------

@@ -24,20 +24,20 @@ mesh) unchanged. The RTL, macro-model and bench changes are patches in
 sources are untouched and `make gds` still rebuilds its routed database, the
 ECO's start, byte for byte. `make signoff` builds both and signs off both
 configurations, `signoff/isv.toml` (release 1.3) and `signoff/isv_eco1.toml`
-(the ECO). The release commit is b9e9a7c, whose design, flow and check
-files are those of 18b3c8d. Release 1.4 is not signed off, because one of
-the project's own checks, the record paths' match with sign-off on ECO 1's
+(the ECO). The release commit is b9e9a7c, whose design, flow and check files
+are those of 18b3c8d. Release 1.4 is not signed off, because one of the
+project's own checks, the record paths' match with sign-off on ECO 1's
 layout, fails. `make signoff` therefore ends with an error, and the miss
-stands in `signoff/pending` (section What is closed and what is open). From fresh
-clones of b9e9a7c and of 589413a, which adds the pending row, beside the
-locked files, the sign-off command gave SIGNOFF PASS on both configurations,
-in `make signoff` (30 and 31 checks passed, the frozen check and the ECO's
-goals among the 31) and with `--release` (30 and 31 checks passed)
-([runs/release_1.4.rst](runs/release_1.4.rst)). It reads only its own keys
-in the pending list, so the project's row leaves its verdicts unchanged.
-Release 1.3 (run R7) stays buildable from commit ce26023 ([runs/release_1.3.rst](runs/release_1.3.rst)), release 1.2 (R6)
-from 7e0e0fb, release 1.1 (R5) from c009147 and release 1.0 (R4) from
-d28a3c0.
+stands in `signoff/pending` (section What is closed and what is open). From
+fresh clones of b9e9a7c and of 589413a, which adds the pending row, beside
+the locked files, the sign-off command gave SIGNOFF PASS on both
+configurations, in `make signoff` (30 and 31 checks passed, the frozen check
+and the ECO's goals among the 31) and with `--release` (30 and 31 checks
+passed) ([runs/release_1.4.rst](runs/release_1.4.rst)). It reads only its
+own keys in the pending list, so the project's row leaves its verdicts
+unchanged. Release 1.3 (run R7) stays buildable from commit ce26023
+([runs/release_1.3.rst](runs/release_1.3.rst)), release 1.2 (R6) from
+7e0e0fb, release 1.1 (R5) from c009147 and release 1.0 (R4) from d28a3c0.
 
 ## Targets and results
 
